@@ -484,13 +484,16 @@ Top outline
 ~~~~~~~~~~~
 
 The top region is the taller of two heights: the top's cells at 52% plus its macros with their keep-outs, spread
-over the die's width (49.0 um), and the macro stack. The stack is the RAM row with its keep-outs and a band above it
+over the die's width (52.3 um), and the macro stack. The stack is the RAM row with its keep-outs and a band above it
 that holds the datapath between the RAMs and the ``ll_`` pins: the slices, the unstriping network, the engine and
-the read schedule with their fan-in (6,775 um2), less what the pair channels hold (3,664 um2), at 50% density over
-the row's 276.3 um, which gives a band of 35.8 um. The band also carries the lane words and the transpose across the
-row on M2 and M4. At the placement density of 62% global routing found it up to 220 tracks short over the RAM pairs,
-which is why it is sized at 50%. The stack (65.9 um) sets the height, so the top region is 66.4 um tall, its cells
-fill 34.6% of its rows rather than 52%, and the die is 382.8 x 165.2 um (2.3:1). The 16 deskew RAMs stand in a row of 276.3 um, in face-to-face pairs (MY and R0) around 14 um pin channels,
+the read schedule with their fan-in (7,462 um2), less what the pair channels hold (3,664 um2), at 45% density over
+the row's 276.3 um, which gives a band of 46.8 um. The band also carries the lane words and the transpose across the
+row on M2, M4 and M6. At the placement density of 62% global routing found it up to 220 tracks short over the RAM
+pairs, and at 50% still about 12 tracks short beside the centre gap, which is why it is sized at 45%. The stack
+(76.9 um) sets the height, so the top region is 77.2 um tall, its cells fill 31.4% of its rows rather than 52%, and
+the die is 382.8 x 176.0 um (2.2:1). The datapath figures include the framing-error flags that each lane half of a
+slice keeps, which raised the top's flops from 9,722 to 10,430 after the first synthesis.
+The 16 deskew RAMs stand in a row of 276.3 um, in face-to-face pairs (MY and R0) around 14 um pin channels,
 centred over octets 1 and 2. The pair channels hold the write stages, read registers and input hold cells. The row's
 centre gap between RAMs 7 and 8 holds the two context RAMs, level with the deskew RAMs and facing each other across
 a 14 um channel with the engine and the clock root. At the north edge they blocked M2 to M4 just where the lane
@@ -502,7 +505,10 @@ Pins
 The partition's PIPE pins are on its south edge in lane order with ``pipe_pclk`` at the centre, its ``lane_`` pins
 on the north edge in lane order with ``core_clk`` at the centre, and its ``cfg_`` and scan pins on the north edge near
 the west corner, all on M5. The top's PIPE pins lie on the die's south edge over their partitions, the ``ll_`` bus
-on the north edge in bit order, and APB, clock, control and scan pins on the west edge.
+on the north edge in bit order, and APB, clock, control and the top's own scan pins on the west edge. Each
+partition's scan chains enter beside it, since the partition's scan pins stand at its north-west corner and each
+chain is timed on the partition's clock outside shift: octet 0's on the west edge and the others' on the south edge
+of the channel west of their partition.
 
 Power grid
 ~~~~~~~~~~

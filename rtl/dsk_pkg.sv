@@ -9,9 +9,10 @@ package dsk_pkg;
   localparam int LANES = 32;
   localparam int PORTS = 16;
 
-  // scan chains, from the flop counts of the first synthesis
+  // scan chains, from the flop counts of synthesis
+  // The top's 10,430 scan flops need 42 core chains of at most 250 and one apb chain.
   localparam int OCTET_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS = 44;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + OCTETS * OCTET_SCAN_CHAINS;
 
   // deskew marker codes on lane_marker

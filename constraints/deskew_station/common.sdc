@@ -37,12 +37,32 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 4500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
-# scan ports, on the core clock outside shift
-set outside [at_mean_arrival $core_clock]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan ports, each on the clock of its chain outside shift
+# The top's own chains come first and its last chain holds the apb registers. Each partition's chains follow, its
+# first 11 on its pclk and the rest on core_clk, so that no chain makes a crossing at a port.
+set octet_scan_chains 24
+set octet_pclk_chains 11
+set scan_chains [llength [get_ports scan_in*]]
+set top_scan_chains [expr {$scan_chains - 4 * $octet_scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set clock $core_clock
+  set period $core_period
+  if {$chain == $top_scan_chains - 1} {
+    set clock $apb_clock
+    set period $apb_period
+  } elseif {$chain >= $top_scan_chains} {
+    set octet [expr {($chain - $top_scan_chains) / $octet_scan_chains}]
+    if {($chain - $top_scan_chains) % $octet_scan_chains < $octet_pclk_chains} {
+      set clock [lindex $pclk_clocks $octet]
+      set period $pclk_period
+    }
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # apb to core and back: a request toggle through a synchronizer qualifies held data, so each path gets one core
 # period and no hold check

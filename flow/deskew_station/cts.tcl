@@ -3,12 +3,18 @@ source flow/deskew_station/views.tcl
 source flow/common/scan.tcl
 
 read_db build/deskew_station/4_place.odb
-read_top_views {SS FF}
+read_top_views {SS}
 read_sdc constraints/deskew_station/f32.sdc
 kit_parasitics
 kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The fence south of the partitions served global placement. The pipe inputs need about 50 ps of hold delay at
+# the partition pins, and with the fence kept the delay cells were pushed north of the partitions, so each input
+# detoured 200 um and its slow slew cost 500 ps of setup.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # clock wires are routed on M5, whose resistance is well below the platform's estimate
 set_wire_rc -clock -layer M5
@@ -170,20 +176,19 @@ set mean [mean_clock_arrival core_pll SS]
 puts [format "cts: top registers at %.1f ps mean arrival (SS), partition insertion %.1f ps" $mean $insertion]
 foreach item $held_octets {
     set pin [[[lindex $item 0] getInst] getName]/core_clk
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin [string map {\\ {}} $pin]] vertices] 0] rise] core_pll SS]
+    set arrival [lindex [dict values [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin [string map {\\ {}} $pin]] vertices] 0] rise] core_pll]] 0]
     set arrival [expr {$arrival * 1e12}]
     puts [format "cts: %s pin at %.1f ps, its registers at %.1f ps, %+.1f ps from the top's mean" $pin $arrival \
         [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
 }
 report_clock_skew -setup
 
-# Repairs at both corners. The register files' inputs need 50 ps of hold at every corner, which the platform's
-# delay cells give with the fewest cells, so those are let in for hold repair alone.
+# setup at the slow corner alone
+# With both corners loaded, the divided clock took the slow corner's latency up to the divider at the fast
+# corner too, and hold repair chased 1,844 misses (-345 ps at the divider's gate) that one corner at a time
+# doesn't show. Hold is repaired in sessions of its own, one mode each, at the fast corner.
 skip_octet_boundary_in_repair
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5
-kit_dont_use
 detailed_placement
 check_placement
 global_connect

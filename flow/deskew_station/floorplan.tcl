@@ -122,9 +122,11 @@ set row_length [expr {$pairs * $pair_width + $root_gap}]
 # slices, the unstriping network, the engine and the read schedule must lie over the ram row, between their
 # rams and the ll_ pins; what the row's channels don't hold takes a band of the row's length. The band also
 # carries the transpose and the lane words across the row on M2 and M4: sized at the placement density of 62%,
-# global routing found it up to 220 tracks (6 um) short above the ram pairs, so it is sized at 50%.
+# global routing found it up to 220 tracks (6 um) short above the ram pairs. At 50% the band still overflowed by
+# up to 4 tracks a layer in a 0.57 um cell, about 12 tracks summed over the height beside the centre gap, where the
+# lane words and the transpose cross the row; at 45% the band gains about 5 um, some 35 tracks a layer.
 set utilization 0.52
-set band_density 0.50
+set band_density 0.45
 set keepout_area 0.0
 foreach inst [concat $deskew_rams $context_rams] {
     set master [$inst getMaster]
@@ -234,6 +236,10 @@ proc place_pin_row {names edge from to} {
                 place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.1}]] -pin_size $pin_size \
                     -force_to_die_boundary
             }
+            south {
+                set x [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}]
+                place_pin -pin_name $name -layer M5 -location [list $x 0.1] -pin_size $pin_size -force_to_die_boundary
+            }
             west {
                 set y [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}]
                 place_pin -pin_name $name -layer M4 -location [list 0.1 $y] -pin_size [lreverse $pin_size] \
@@ -267,11 +273,26 @@ set apb_bottom [expr {$octet_top + ($margin + $core_height - $octet_top) / 3}]
 place_pin_row [lreverse $names] west $apb_bottom [expr {$margin + $core_height}]
 set control_bottom [expr {$octet_top}]
 place_pin_row {ctl_rate_f16 core_rst_n core_pll_clk} west $control_bottom $apb_bottom
-set names {scan_clk scan_mode scan_en}
-foreach chain [port_names scan_in*] {
-    lappend names $chain [string map {scan_in scan_out} $chain]
+# Each partition's chains enter beside it, since a chain's port is timed on the partition's own clock and the
+# partition's scan pins stand at its north-west corner. Those of octet 0 share the west edge with the top's own
+# chains, and the others use the south edge of the channel west of their partition.
+set octet_chains 24
+set top_chains [expr {[llength [get_ports scan_in*]] - [llength $octets] * $octet_chains}]
+proc chain_ports {first count} {
+    set names {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $names
 }
+set names [concat {scan_clk scan_mode scan_en} [chain_ports 0 $top_chains] [chain_ports $top_chains $octet_chains]]
 place_pin_row [lreverse $names] west [expr {$margin + $south_band}] $control_bottom
+for {set octet 1} {$octet < [llength $octets]} {incr octet} {
+    set east [um [[[lindex $octets $octet] getBBox] xMin]]
+    set west [um [[[lindex $octets [expr {$octet - 1}]] getBBox] xMax]]
+    place_pin_row [chain_ports [expr {$top_chains + $octet * $octet_chains}] $octet_chains] south \
+        [expr {$west + 0.5}] [expr {$east - 0.5}]
+}
 
 set unplaced [lmap term [$block getBTerms] {
     if {[llength [$term getBPins]]} continue

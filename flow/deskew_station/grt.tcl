@@ -1,10 +1,11 @@
 source flow/common/kit.tcl
 source flow/deskew_station/views.tcl
 
-read_db build/deskew_station/5_cts.odb
-read_top_views {SS FF}
+read_db build/deskew_station/5_hold.odb
+read_top_views {SS}
 set ::clock_tree_built 1
 read_sdc constraints/deskew_station/f32.sdc
+set_propagated_clock [all_clocks]
 kit_parasitics
 kit_dont_use
 
@@ -18,14 +19,12 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair setup %.1f ps, tns %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] \
     [worst_slack -min]]
 
-# repairs on the routed estimate, at both corners
+# repairs on the routed estimate at the slow corner; hold was repaired a corner at a time after the tree, and what
+# routing takes from it is left to the routed database's repair
 skip_octet_boundary_in_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5
-kit_dont_use
 detailed_placement
 check_placement
 global_connect

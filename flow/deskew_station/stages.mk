@@ -1,6 +1,7 @@
 TOP_BUILD := build/deskew_station
 TOP_STAGE := tclsh flow/common/stage.tcl
 TOP_OPENROAD := openroad -exit -no_init -threads 6
+TOP_ROUTER := openroad -exit -no_init -threads 10
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/deskew_station/base
 TOP_SDC := $(wildcard constraints/deskew_station/*.sdc)
 TOP_COMMON := flow/common/kit.tcl
@@ -9,6 +10,7 @@ TOP_COMMON := flow/common/kit.tcl
 LANE_OCTET_LEF ?= build/lane_octet/lane_octet.lef
 LANE_OCTET_LIB ?= build/lane_octet/lane_octet_slow.lib
 export LANE_OCTET_LEF LANE_OCTET_LIB
+TOP_VIEWS = flow/deskew_station/views.tcl $(TOP_COMMON) $(TOP_SDC) $(wildcard build/lane_octet/lane_octet_*.lib)
 
 # synthesis by ORFS, with the platform's don't-use list extended on the command line
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -19,6 +21,14 @@ TOP_SYNTH = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: top-synth top-floorplan top-place
+
+# timing of a saved database in every mode at one corner
+top_reports = for mode in f32 f16 scan_shift; do \
+	  $(TOP_STAGE) $(1)_report_$${mode}_$(2) $(TOP_BUILD)/logs/$(1)_report_$${mode}_$(2).log \
+	    "$(TOP_BUILD)/reports/$(1)_$${mode}_$(2).txt" \
+	    "$(TOP_BUILD)/$(1).odb flow/deskew_station/report.tcl $(TOP_VIEWS)" \
+	    env TOP_MODE=$$mode TOP_DB=$(1) TOP_CORNER=$(2) $(TOP_OPENROAD) flow/deskew_station/report.tcl || exit 1; \
+	done
 
 top-synth:
 	@$(TOP_STAGE) 1_synth $(TOP_BUILD)/logs/1_synth.log \
@@ -42,35 +52,42 @@ top-place: top-floorplan
 	  "$(TOP_BUILD)/4_place.odb" \
 	  "$(TOP_BUILD)/3_pdn.odb flow/deskew_station/place.tcl flow/common/scan.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_OCTET_LIB)" \
 	  $(TOP_OPENROAD) flow/deskew_station/place.tcl
-	@for mode in f32 f16 scan_shift; do \
-	  TOP_MODE=$$mode $(TOP_STAGE) 4_report_$$mode $(TOP_BUILD)/logs/4_report_$$mode.log \
-	    "$(TOP_BUILD)/reports/place_$$mode.txt" \
-	    "$(TOP_BUILD)/4_place.odb flow/deskew_station/report.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_OCTET_LIB)" \
-	    $(TOP_OPENROAD) flow/deskew_station/report.tcl || exit 1; \
-	done
+	@$(call top_reports,4_place,SS)
 	@$(TOP_STAGE) 4_congestion $(TOP_BUILD)/logs/4_congestion.log \
 	  "$(TOP_BUILD)/reports/center_cut.txt" \
 	  "$(TOP_BUILD)/4_place.odb flow/deskew_station/congestion.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/congestion.tcl
 
 .PHONY: top-cts top-route top-final top-eco
-TOP_VIEWS := flow/deskew_station/views.tcl $(TOP_COMMON) $(TOP_SDC) $(wildcard build/lane_octet/lane_octet_*.lib)
 
 top-cts: top-place
 	@$(TOP_STAGE) 5_cts $(TOP_BUILD)/logs/5_cts.log \
 	  "$(TOP_BUILD)/5_cts.odb" \
 	  "$(TOP_BUILD)/4_place.odb flow/deskew_station/cts.tcl flow/common/scan.tcl $(TOP_VIEWS)" \
 	  $(TOP_OPENROAD) flow/deskew_station/cts.tcl
+	@input=$(TOP_BUILD)/5_cts.odb; \
+	for session in f32_FF f16_FF scan_shift_FF f32_SS f16_SS; do \
+	  output=$(TOP_BUILD)/5_hold_$$session.odb; \
+	  $(TOP_STAGE) 5_hold_$$session $(TOP_BUILD)/logs/5_hold_$$session.log \
+	    "$$output" "$$input flow/deskew_station/hold.tcl $(TOP_VIEWS)" \
+	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
+	    $(TOP_OPENROAD) flow/deskew_station/hold.tcl || exit 1; \
+	  grep '^hold ' $(TOP_BUILD)/logs/5_hold_$$session.log; \
+	  input=$$output; \
+	done; \
+	cp $$input $(TOP_BUILD)/5_hold.odb
+	@$(call top_reports,5_hold,SS)
+	@$(call top_reports,5_hold,FF)
 
 top-route: top-cts
 	@$(TOP_STAGE) 5_1_grt $(TOP_BUILD)/logs/5_1_grt.log \
 	  "$(TOP_BUILD)/5_1_grt.odb" \
-	  "$(TOP_BUILD)/5_cts.odb flow/deskew_station/grt.tcl $(TOP_VIEWS)" \
+	  "$(TOP_BUILD)/5_hold.odb flow/deskew_station/grt.tcl $(TOP_VIEWS)" \
 	  $(TOP_OPENROAD) flow/deskew_station/grt.tcl
 	@$(TOP_STAGE) 5_2_route $(TOP_BUILD)/logs/5_2_route.log \
 	  "$(TOP_BUILD)/5_2_route.odb" \
 	  "$(TOP_BUILD)/5_1_grt.odb flow/deskew_station/drt.tcl $(TOP_COMMON)" \
-	  $(TOP_OPENROAD) flow/deskew_station/drt.tcl
+	  $(TOP_ROUTER) flow/deskew_station/drt.tcl
 
 # GDS: the kit's cells, the partition's own GDS, and the register files as empty cells, since the kit has
 # no layout for them

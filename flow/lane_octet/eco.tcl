@@ -1,32 +1,38 @@
 source flow/common/kit.tcl
-read_db build/lane_octet/5_route.odb
-read_kit_liberty {SS FF}
+set mode $::env(OCTET_MODE)
+set corner $::env(OCTET_CORNER)
+read_db $::env(OCTET_ECO_INPUT)
+read_kit_liberty [list $corner]
 set ::clock_tree_built 1
-read_sdc constraints/lane_octet/f32.sdc
+read_sdc constraints/lane_octet/$mode.sdc
 set_propagated_clock [all_clocks]
 kit_parasitics
 kit_dont_use
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# extracted wires, read at each corner
+# extracted wires, one corner a session
+# With both corners loaded, the port budgets' reference register differed from sign-off's, and shift hold read
+# +19.6 ps where sign-off found -3.2 ps at the fast corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef build/lane_octet/reports/5_eco_before.spef
+set spef build/lane_octet/reports/5_eco_${mode}_${corner}_before.spef
 write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
+read_spef $spef
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
+puts [format "routed $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
     $setup $hold $electrical]
 
 # Extraction drops the router's patches, so a clean database is passed on as
-# it was read, and a repaired one is routed again before it is written.
-if {$setup >= 0 && $hold >= 0} {
+# it was read, and a repaired one is routed again before it is written. A
+# repair aims at 10 ps of hold, since flat timing reads a partition's hold 4
+# to 6 ps worse than the partition alone.
+set hold_margin 10
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     puts "eco: nothing to repair"
-    file copy -force build/lane_octet/5_route.odb build/lane_octet/5_eco.odb
+    file copy -force $::env(OCTET_ECO_INPUT) $::env(OCTET_ECO_OUTPUT)
     exit
 }
 
@@ -40,10 +46,15 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+# A buffer on a port's own net left the router unable to reach the port pin
+# (a connectivity break on cfg_lane_number[6]), so port nets are kept as
+# they are and repairs go behind the port buffers.
+set_dont_touch [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
@@ -65,6 +76,6 @@ dict for {name net} $touched {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route \
-    -output_drc build/lane_octet/reports/5_eco_drc.rpt -verbose 1
+    -output_drc build/lane_octet/reports/5_eco_${mode}_${corner}_drc.rpt -verbose 1
 
-write_db build/lane_octet/5_eco.odb
+write_db $::env(OCTET_ECO_OUTPUT)

@@ -106,11 +106,17 @@ octet-route: octet-cts
 
 # timing repair on the routed database, a no-op when nothing fails
 octet-eco: octet-route
-	@$(OCTET_STAGE) 5_eco $(OCTET_BUILD)/logs/5_eco.log \
-	  "$(OCTET_BUILD)/5_eco.odb" \
-	  "$(OCTET_BUILD)/5_route.odb flow/lane_octet/eco.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
-	  $(OCTET_OPENROAD) flow/lane_octet/eco.tcl
-	@grep '^routed\|^eco' $(OCTET_BUILD)/logs/5_eco.log
+	@input=$(OCTET_BUILD)/5_route.odb; \
+	for session in f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF; do \
+	  output=$(OCTET_BUILD)/5_eco_$$session.odb; \
+	  $(OCTET_STAGE) 5_eco_$$session $(OCTET_BUILD)/logs/5_eco_$$session.log "$$output" \
+	    "$$input flow/lane_octet/eco.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
+	    env OCTET_MODE=$${session%_*} OCTET_CORNER=$${session##*_} OCTET_ECO_INPUT=$$input OCTET_ECO_OUTPUT=$$output \
+	    $(OCTET_OPENROAD) flow/lane_octet/eco.tcl || exit 1; \
+	  grep '^routed\|^eco' $(OCTET_BUILD)/logs/5_eco_$$session.log; \
+	  input=$$output; \
+	done; \
+	cmp -s $$input $(OCTET_BUILD)/5_eco.odb || cp $$input $(OCTET_BUILD)/5_eco.odb
 
 # fill, then the stream with the platform's layer map and the cells as instances
 OCTET_KIT = $(FLOW_HOME)/platforms/asap7
