@@ -31,5 +31,14 @@ early: octet-place top-synth
 ci:
 	bash .ci/run
 
+# both levels to GDS, the sign-off command on each, then the project's own checks; every part runs, and the target
+# fails if any did
+signoff: octet-views top-final
+	@failed=""; \
+	signoff run signoff/lane_octet.toml -j 6 --out build/signoff/lane_octet || failed="$$failed lane_octet"; \
+	signoff run signoff/deskew_station.toml -j 6 --out build/signoff/deskew_station || failed="$$failed deskew_station"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
 clean:
 	rm -rf build/*

@@ -1,6 +1,6 @@
 source flow/common/kit.tcl
 
-read_db build/deskew_station/5_2_route.odb
+read_db build/deskew_station/5_eco.odb
 
 # every row filled, taps kept; no decaps, whose metal can break spacing to the routed wires
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

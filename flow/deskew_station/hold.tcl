@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timed_gates.tcl
 source flow/deskew_station/views.tcl
 set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)

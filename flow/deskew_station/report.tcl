@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timed_gates.tcl
 source flow/deskew_station/views.tcl
 set mode $::env(TOP_MODE)
 set stage $::env(TOP_DB)
@@ -11,7 +12,12 @@ read_sdc constraints/deskew_station/$mode.sdc
 if {$stage ne "4_place"} { set_propagated_clock [all_clocks] }
 kit_parasitics
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[string match 6_* $stage]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # timing of one mode at one corner; ideal clocks before the tree
 set report build/deskew_station/reports/${stage}_${mode}_$corner.txt

@@ -26,7 +26,7 @@ TOP_SYNTH = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=4 \
 top_reports = for mode in f32 f16 scan_shift; do \
 	  $(TOP_STAGE) $(1)_report_$${mode}_$(2) $(TOP_BUILD)/logs/$(1)_report_$${mode}_$(2).log \
 	    "$(TOP_BUILD)/reports/$(1)_$${mode}_$(2).txt" \
-	    "$(TOP_BUILD)/$(1).odb flow/deskew_station/report.tcl $(TOP_VIEWS)" \
+	    "$(TOP_BUILD)/$(1).odb flow/deskew_station/report.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$$mode TOP_DB=$(1) TOP_CORNER=$(2) $(TOP_OPENROAD) flow/deskew_station/report.tcl || exit 1; \
 	done
 
@@ -37,7 +37,7 @@ top-synth:
 	   $(TOP_RTL_FILES)" \
 	  sh -c '$(TOP_SYNTH) clean_synth synth && cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v'
 
-top-floorplan: top-synth
+top-floorplan: top-synth octet-views
 	@$(TOP_STAGE) 2_floorplan $(TOP_BUILD)/logs/2_floorplan.log \
 	  "$(TOP_BUILD)/2_floorplan.odb" \
 	  "$(TOP_BUILD)/1_synth.v flow/deskew_station/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_OCTET_LEF) $(LANE_OCTET_LIB)" \
@@ -69,7 +69,7 @@ top-cts: top-place
 	for session in f32_FF f16_FF scan_shift_FF f32_SS f16_SS; do \
 	  output=$(TOP_BUILD)/5_hold_$$session.odb; \
 	  $(TOP_STAGE) 5_hold_$$session $(TOP_BUILD)/logs/5_hold_$$session.log \
-	    "$$output" "$$input flow/deskew_station/hold.tcl $(TOP_VIEWS)" \
+	    "$$output" "$$input flow/deskew_station/hold.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
 	    $(TOP_OPENROAD) flow/deskew_station/hold.tcl || exit 1; \
 	  grep '^hold ' $(TOP_BUILD)/logs/5_hold_$$session.log; \
@@ -99,10 +99,24 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	$(abspath $(LANE_OCTET_LEF))
 
-top-final: top-route
+# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails
+top-eco: top-route
+	@input=$(TOP_BUILD)/5_2_route.odb; \
+	for session in f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF; do \
+	  output=$(TOP_BUILD)/5_eco_$$session.odb; \
+	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
+	    "$$input flow/deskew_station/eco.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
+	    $(TOP_ROUTER) flow/deskew_station/eco.tcl || exit 1; \
+	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_eco_$$session.log; \
+	  input=$$output; \
+	done; \
+	cmp -s $$input $(TOP_BUILD)/5_eco.odb || cp $$input $(TOP_BUILD)/5_eco.odb
+
+top-final: top-eco
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def" \
-	  "$(TOP_BUILD)/5_2_route.odb flow/deskew_station/final.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/5_eco.odb flow/deskew_station/final.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/final.tcl
 	@$(TOP_STAGE) 6_gds $(TOP_BUILD)/logs/6_gds.log \
 	  "$(TOP_BUILD)/6_final.gds" \
@@ -112,3 +126,9 @@ top-final: top-route
 	    GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=deskew_station -rd in_def=$(TOP_BUILD)/6_final.def \
 	    -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	@$(call top_reports,6_final,SS)
+	@$(call top_reports,6_final,FF)
+	@$(TOP_STAGE) 6_picture $(TOP_BUILD)/logs/6_picture.log \
+	  "doc/figures/deskew_station_routed.png" \
+	  "$(TOP_BUILD)/6_final.gds flow/deskew_station/picture_routed.py" \
+	  klayout -zz -r flow/deskew_station/picture_routed.py

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/common/timed_gates.tcl
 set mode $::env(OCTET_MODE)
 set corner $::env(OCTET_CORNER)
 read_db $::env(OCTET_ECO_INPUT)
@@ -10,9 +11,7 @@ kit_parasitics
 kit_dont_use
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# extracted wires, one corner a session
-# With both corners loaded, the port budgets' reference register differed from sign-off's, and shift hold read
-# +19.6 ps where sign-off found -3.2 ps at the fast corner.
+# extracted wires, one corner a session as sign-off reads them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set spef build/lane_octet/reports/5_eco_${mode}_${corner}_before.spef
@@ -49,7 +48,9 @@ foreach inst [$block getInsts] {
 # A buffer on a port's own net left the router unable to reach the port pin
 # (a connectivity break on cfg_lane_number[6]), so port nets are kept as
 # they are and repairs go behind the port buffers.
-set_dont_touch [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 1 }
+}
 
 global_route -start_incremental
 repair_design
@@ -59,6 +60,9 @@ global_connect
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
 }
 
 set touched {}

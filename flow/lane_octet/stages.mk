@@ -110,7 +110,7 @@ octet-eco: octet-route
 	for session in f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF; do \
 	  output=$(OCTET_BUILD)/5_eco_$$session.odb; \
 	  $(OCTET_STAGE) 5_eco_$$session $(OCTET_BUILD)/logs/5_eco_$$session.log "$$output" \
-	    "$$input flow/lane_octet/eco.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
+	    "$$input flow/lane_octet/eco.tcl flow/common/timed_gates.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
 	    env OCTET_MODE=$${session%_*} OCTET_CORNER=$${session##*_} OCTET_ECO_INPUT=$$input OCTET_ECO_OUTPUT=$$output \
 	    $(OCTET_OPENROAD) flow/lane_octet/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(OCTET_BUILD)/logs/5_eco_$$session.log; \
