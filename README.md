@@ -12,45 +12,45 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 ## Status
 
-Not signed off. This is the trial-netlist stage: the full RTL, its specification, models and testbench, both
-levels placed on their floorplans, and the partition routed. Figures are from commit 158cac7 (3cbc6ea for mutants) and the
-runs named beside them; the SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate.
+Not signed off. The full RTL, its specification, models and testbench are in, the partition is routed and has a
+full sign-off run, and the top is placed with its clock tree and hold repair. The top is not yet routed. Figures
+come from commit 2688499 and the runs named beside them; the SRAMs have a typical-only timing view, so every
+timing figure that involves them is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, all lanes at 32 GT/s | at least 99.5% | 100.07% | bench `test=workload` |
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload` |
-| Setup and hold, f32, partition | met | +124.8 ps, +3.7 ps (flow's extraction, SS) | runs/octet-06-route.rst |
-| Setup and hold, f16 and scan_shift, partition | met | +494.8 / +3.7 ps, +3,463.5 / +19.7 ps | runs/octet-06-route.rst |
-| Setup and hold, top | met | +24.4 ps, +28.7 ps at placement, ideal clocks | runs/deskew_station_floorplan.rst |
-| core_clk insertion inside the partition | 250 ps, 40 ps spread | 197.5 to 228.6 ps (31 ps) | runs/octet-06-route.rst |
-| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 205.6 to 218.4 ps (13 ps) | runs/octet-06-route.rst |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured: the top has no tree yet | |
+| Setup, partition, every mode and corner | met | +124.8 ps (f32 SS) | partition sign-off run, runs/octet-07-signoff.rst |
+| Hold, partition, every mode and corner | met | f32 and f16 +4.4 ps; scan_shift FF -3.2 ps | partition sign-off run, runs/octet-07-signoff.rst |
+| Setup and hold, top | met | -4.8 ps setup after the tree; hold +7.5 ps at FF after repair (placement estimates) | runs/deskew_station_clock_tree.rst |
+| core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 35 ps | partition sign-off run |
+| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186 ps mean at SS | partition sign-off run |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | top registers 539 ps mean at SS, partition registers 490 to 536 ps (placement estimates, no flat check yet) | runs/deskew_station_clock_tree.rst |
 | SLVT share | at most 25% | 4.8% partition, 3.8% top (placed) | `make slvt-share` |
 | Idle power against full load | at most 15% | not measured | |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14% VDD, 0.15% VSS at 13.4 mW of workload power; top not measured | runs/octet-06-clock-tree-route.rst |
-| Top global-route overflow at the centre cut | none | 1,166 (from 103,768) | runs/deskew_station_center_cut.rst |
-| Partition cells | plan 27,000 | 34,716 synthesized | runs/runs.csv |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 54,499 synthesized, 49,770 without buffers | runs/deskew_station_synthesis.rst |
-| RTL coverage | 90% lines and branches | 100% lines, 99.5% branches | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 (86.7%), 18 of 20 (90%); partition 23 of 30 (76.7%) before the new tests | `signoff --only coverage,mutants` on the tree of 3cbc6ea; runs/octet-06-clock-tree-route.rst |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14% at 13.4 mW of workload power; top not measured | partition sign-off run |
+| Top global-route overflow | none | 7 tracks in the placement's five-round check (from 103,768) | runs/deskew_station_clock_tree.rst |
+| Partition cells | plan 27,000 | 34,975 synthesized, 38,614 placed | partition sign-off run |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 61,829 placed after the tree, before hold repair | runs/deskew_station_clock_tree.rst |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition 24 of 30 (80%) in its sign-off run | sign-off mutants |
 
 Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
 reference model and its vectors; the whole RTL at full size; the testbench, whose 12 runs pass under
 `signoff run --only lock,design,bench` on both levels; three-mode constraints of both levels, which pass
-`signoff run --early`; both levels placed on their floorplans; the partition routed with no DRC violation.
+`signoff run --early`; both levels placed on their floorplans. The partition's sign-off run passes every check
+but shift-mode hold at FF, mutants and the record (SIGNOFF FAIL only because the pending rows of the problems that
+the rebuild cleared were still listed).
 
 Open:
 
-- Mutants are not yet part of CI. The top's draw passes (26 of 30, 18 of 20) with the tests added for its
-  survivors; the partition's draw has not been run again since those tests. A double driver of the slices'
-  framing-error flags, which the draw's read-back bench exposed, is fixed in f472c35.
-- The partition's first full sign-off run failed on router markers that the ECO stage lost, an unbuffered
-  `scan_en` (5,260 slew misses), -2.6 ps of shift-mode hold at FF, one wire end lost in streaming, gate-level runs
-  stopped by an engine assertion from random starts (the assertion is removed since) and seven surviving mutants.
-  The flow fixes for the first two are in, and the partition is to be rebuilt. Each miss stands in
-  `signoff/pending`.
-- The top's clock tree, routing, GDS and sign-off; flat timing and skew across the levels; idle power.
+- Partition: -3.2 ps of shift hold at FF from `scan_in[10]`. The flow had not timed shift paths behind the clock
+  gates (the kit's gate views pass no edge with the test enable held at 1); the repairs now read them as sign-off
+  does, and the ECO stage repairs the routed database one mode and corner a session.
+- Mutants are not yet a CI step, and the partition's draw is at 80% of 30.
+- The top's global and detailed routing, GDS and sign-off; flat timing and skew across the levels; idle power;
+  `make signoff` exists but has not been run through to the top's GDS.
 - RTL freeze is not declared.
 
 ## Documents
@@ -78,6 +78,8 @@ command `signoff`, which is the project's sign-off. `make model` also needs Debi
 | `bash .ci/run` | the test command: reference-model self-check, `signoff run --only lock,design,bench` on both levels, the partition's flow through placement and the top's synthesis, the floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make octet-place`, `make top-place` | synthesis to detailed placement of each level |
+| `make octet-views`, `make top-final` | each level to its routed database and GDS (the partition with its views for the top) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
 | `make early` | `signoff run --early` on both levels |
 | `make own-checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
