@@ -65,6 +65,17 @@ scan_shift, FF            -87.8 ps     +10.0 ps     183          7
 f32, SS                   +3.6 ps      +13.8 ps     1            6
 ========================= ============ ============ ============ ============
 
+After the hold sessions the slow corner reads -91.3 ps of setup in f32 (TNS -612 ps), on the synchronizer of the
+root's ready flag and the context RAMs' read address and write data, which the repairs at global route are to
+take up:
+
+.. code-block:: text
+
+    5_hold f32 SS: setup wns -91.3 ps, tns -612.1 ps, hold wns 13.8 ps, tns 0.0 ps
+    u_clock_root.u_root_ready_sync.stage1$_DFF_P_/D                  -91.30
+    u_deskew_engine.u_context_ram1.u_macro/raddr_in[4]               -88.32
+    u_deskew_engine.u_context_ram1.u_macro/wdata_in[41]              -74.69
+
 Placement of top-F gave +20.3 ps of setup and +21.6 ps of hold in f32 (ideal clocks, SS), and the tree with its
 setup repair left -4.8 ps on one endpoint. Most of the 5,596 buffers in f32 stand on the pipe inputs, the deskew
 RAMs' inputs (50 ps of hold at every corner) and scan paths between neighbouring flops. Global and detailed routing

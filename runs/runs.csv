@@ -21,3 +21,8 @@ top-A,deskew_station,global route,f32,0.024,0.000,0.029,103768,,56198,7842.0,57.
 top-B,deskew_station,global route,f32,0.019,0.000,0.030,19106,,,,,ll_ pins over the ram row; south fence; M6 straps; new partition outline,runs/deskew_station_center_cut.rst
 top-C,deskew_station,global route,f32,0.021,0.000,0.013,19737,,,,,context rams in the row gap; timing-driven placement only,runs/deskew_station_center_cut.rst
 top-D,deskew_station,global route,f32,0.021,0.000,0.025,1176,,,,,top band at 50%; die 382.8 x 165.2,runs/deskew_station_center_cut.rst
+octet-07,lane_octet,sign-off,all,0.125,,-0.003,0,0,38614,5176.6,69.2,rebuilt with scan_en buffered; only shift hold at FF and mutants (80%) open; ir 0.14% at 13.4 mW,runs/octet-07-signoff.rst
+top-E,deskew_station,global route,f32,0.021,0.000,0.025,1185,,,,,band at 50% after the slice fix; five-round check,runs/deskew_station_clock_tree.rst
+top-E,deskew_station,clock tree,f32,-0.696,-160.592,-0.008,,,,,,scan ports on the core clock; hold repair with both corners; 5_hold at SS,runs/deskew_station_clock_tree.rst
+top-F,deskew_station,detailed placement,f32,0.020,0.000,0.022,7,,,,,band at 45%; die 382.8 x 176.0; partition scan ports beside them,runs/deskew_station_clock_tree.rst
+top-F,deskew_station,clock tree,f32,-0.091,-0.612,0.014,,,,,,hold in five sessions of one mode and corner; 5785 hold buffers,runs/deskew_station_clock_tree.rst
