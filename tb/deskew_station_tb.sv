@@ -158,6 +158,9 @@ module deskew_station_tb;
   LaneStream   lanes[32];
   int          epoch_counter = 0;
   bit [31:0]   lane_gaps = '0;
+  int          gap_one_in = 16;
+  bit          gaps_shared = 0;
+  Prng         gap_rng[4];
 
   bit          vector_mode = 0;
   bit [271:0]  vector_stim[4][$];
@@ -181,6 +184,9 @@ module deskew_station_tb;
         if (vector_line[k] < vector_stim[k].size())
           vector_line[k]++;
       end else begin
+        // a shared gap withholds the word of every lane at once, as a PHY's clock compensation does
+        bit shared_gap;
+        shared_gap = gaps_shared && gap_rng[k].below(gap_one_in) == 0;
         for (int i = 0; i < 8; i++) begin
           LaneStream stream;
           stream = lanes[8 * k + i];
@@ -193,7 +199,7 @@ module deskew_station_tb;
             rx_valid[i] <= 1'b0;
             rx_data[32*i +: 32] <= '0;
             void'(stream.pop_word());
-          end else if (lane_stall[8 * k + i] || (lane_gaps[8 * k + i] && stream.rng.below(16) == 0)) begin
+          end else if (lane_stall[8 * k + i] || (lane_gaps[8 * k + i] && (gaps_shared ? shared_gap : stream.rng.below(gap_one_in) == 0))) begin
             rx_elecidle[i] <= 1'b0;
             rx_valid[i] <= 1'b0;
             rx_data[32*i +: 32] <= 32'(stream.rng.next());
@@ -829,6 +835,8 @@ module deskew_station_tb;
     void'($value$plusargs("seed=%d", run_seed));
     trace_ll = $test$plusargs("trace_ll");
     rng = new(run_seed);
+    for (int k = 0; k < 4; k++)
+      gap_rng[k] = new(run_seed);
     for (int lane = 0; lane < 32; lane++)
       lanes[lane] = new(lane, run_seed);
     for (int p = 0; p < 16; p++)

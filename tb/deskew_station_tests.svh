@@ -301,10 +301,26 @@
     bit [3:0] cfg[16];
     bit [15:0] ports;
     int skew[32];
+    LinkSchedule schedule;
     LinkSchedule wrong_rate;
 
     apb_check(REG_STATUS, 32'h0000_00F1, 32'h0000_00F3);
     switch_rate(1);
+
+    // no 16 GT/s head with one bit flipped locks a lane
+    schedule = new(16, 0);
+    schedule.add(BLOCK_EIEOS, 1200);
+    schedule.add(BLOCK_TS1, 8);
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = lane + 1;
+    start_lanes('1, schedule, skew);
+    for (int lane = 0; lane < 32; lane++)
+      for (int i = 0; i < 1200; i++)
+        lanes[lane].add_fault(i, FAULT_EIEOS_BROKEN);
+    while (lowest_index('1) < 1206)
+      core_cycles(4);
+    apb_check(REG_LANE_LOCK, 32'h0);
+    go_idle();
 
     clear_cfg(cfg);
     cfg[0] = 4'h7;
@@ -359,19 +375,21 @@
     start_ports(expected_active, 16, 0, 128);
     wait_rows(expected_active, 40, 1500, what);
 
-    // one errored block on each lane in turn, so that the byte enables show every lane's place in its port; none
-    // comes right before a marker, which the lane would then not report
+    // Three errored blocks in a row on each lane in turn, so that the byte enables show every lane's place in its
+    // port, and no lane reaches the four that lose its lock. None comes right before a marker, which the lane would
+    // then not report.
     for (int p = 0; p < 16; p++)
       if (expected_active[p]) begin
         int spot;
         spot = lowest_index(port_lanes(p)) + 4;
         for (int l = 0; l < port_width[p]; l++) begin
-          spot = data_spot(lanes[2 * p].schedule, spot, 2);
-          lanes[physical_lane(p, l)].add_fault(spot, FAULT_HEADER);
-          spot++;
+          spot = data_spot(lanes[2 * p].schedule, spot, 4);
+          for (int i = 0; i < 3; i++)
+            lanes[physical_lane(p, l)].add_fault(spot + i, FAULT_HEADER);
+          spot += 3;
         end
       end
-    wait_more_rows(expected_active, 80, 1500, what);
+    wait_more_rows(expected_active, 130, 1500, what);
     check_port_lock(expected_active);
     apb_check(REG_LANE_LOCK, active_lanes());
     expect_acquisitions(expected_active, 1, what);
@@ -441,6 +459,26 @@
     core_cycles(20);
     apb_check(REG_LANE_LOCK, 32'hFFFF_FFFF);
     go_idle();
+
+    // One EIEOS every 16 blocks is 65 search steps, so a head keeps its bit offset and the compared group moves on
+    // by one for each EIEOS. Every lane locks within five of them, one more than the groups in case the first head
+    // falls in bits that a new search skips. Moving the heads by 9 bits per pass puts each lane's head at every
+    // offset of a group and in every group.
+    for (int pass = 0; pass < 8; pass++) begin
+      schedule = new(16, 0);
+      for (int i = 0; i < 6; i++) begin
+        schedule.add(BLOCK_EIEOS, 1);
+        schedule.add(BLOCK_TS1, 15);
+      end
+      for (int lane = 0; lane < 32; lane++)
+        skew[lane] = lane + 9 * pass;
+      start_lanes('1, schedule, skew);
+      while (lowest_index('1) < 4 * 16 + 3)
+        core_cycles(4);
+      core_cycles(20);
+      apb_check(REG_LANE_LOCK, 32'hFFFF_FFFF);
+      go_idle();
+    end
 
     clear_cfg(cfg);
     cfg[0] = 4'hF;
@@ -1059,6 +1097,30 @@
     wait_more_rows(ports, 300, 4000, "streams with gaps and EIEOS bursts");
     lane_gaps = '0;
     go_idle();
+
+    // Lanes that train with one word in four withheld on every lane at once. A search that waits for a word still
+    // moves on to the next group, so heads are also found in the cycles without a word, and the lanes must lock on
+    // their block boundaries with no framing error.
+    gap_one_in = 4;
+    gaps_shared = 1;
+    lane_gaps = '1;
+    for (int round = 0; round < 6; round++) begin
+      int errors_before[16];
+      for (int p = 0; p < 16; p++)
+        if (ports[p])
+          read_errors(p, errors_before[p]);
+      unsync_all();
+      start_ports(ports, 0, 40, 160);
+      wait_more_rows(ports, 40, 4000, "streams trained with gaps");
+      for (int p = 0; p < 16; p++)
+        if (ports[p])
+          check_marker_state(p, 2, ROUND_STREAM | ROUND_EIEOS | ROUND_SDS, errors_before[p], errors_before[p],
+                             "training with gaps");
+      go_idle();
+    end
+    lane_gaps = '0;
+    gaps_shared = 0;
+    gap_one_in = 16;
   endtask
 
   // framing errors, lost markers and byte enables under skew

@@ -339,10 +339,13 @@ package deskew_tb_pkg;
         end
         BLOCK_EIEOS: begin
           payload[127:0] = eieos_payload();
-          // one bit of the head flipped, short of the last one, whose loss would make a head further on
+          // One bit of the head flipped, short of a one that a run of zeros follows (bit 63, and bit 31 at 16 GT/s),
+          // whose loss would make a head further on.
           if (fault == FAULT_EIEOS_BROKEN) begin
             int flip;
-            flip = int'(rng.below(63));
+            flip = int'(rng.below(rate_f16 ? 62 : 63));
+            if (rate_f16 && flip >= 31)
+              flip++;
             payload[flip] = ~payload[flip];
           end
         end

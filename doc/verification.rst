@@ -1,0 +1,81 @@
+Verification
+============
+
+Both levels are verified by one self-checking testbench, ``deskew_station_tb``, written from the specification and
+the interface description. It drives the station's ports, models each lane's transmitter and the receiver that the
+specification describes, and checks every port's bytes on ``ll_`` against the lanes' streams. Its twelve runs are
+listed in the design files of both levels. The partition is verified through the top, where ``lane_octet`` stands
+four times.
+
+Mutants
+-------
+
+The coverage and mutant checks of ``signoff`` run the bench on the RTL of each level. Each mutant draw holds 30
+mutants over all modules and 20 in control logic, and the bench runs on every one of them.
+
+================== ============= ============= ============= ==============
+Level              All caught    Control       Lines         Branches
+================== ============= ============= ============= ==============
+``lane_octet``     27 of 30      18 of 20      218 of 218    115 of 116
+================== ============= ============= ============= ==============
+
+The branch not reached is the scan side of the clock muxes, since ``scan_mode`` is low in every run.
+
+Ten of the partition's mutants survived the bench before the tests below were added. The tests were written from
+the specification and catch five of them.
+
+=============== ================================================================ ===================================
+Run             Stimulus                                                         Expected
+=============== ================================================================ ===================================
+``bifurcation`` one EIEOS every 16 blocks, heads moved by 9 bits in each of 8    every lane locked by the fifth EIEOS
+                passes
+``f16``         1,200 EIEOS at 16 GT/s, each with one bit of its head flipped    no lane locks
+``bifurcation`` three errored blocks in a row on each lane of every              no lane loses lock, no port restarts
+                configuration
+``idle``        six trainings with one word in four withheld on every lane at    no framing error counted, every
+                once                                                             port deskewed
+=============== ================================================================ ===================================
+
+The lock count at 16-block spacing follows from the aligner's group schedule. 16 blocks are 2,080 bits, which is 65
+search steps, so every head keeps its bit offset and the compared group moves on by one for each EIEOS. Four EIEOS
+then cover the four groups, and one more allows for a first head that falls in bits that a new search skips.
+
+Survivors
+~~~~~~~~~
+
+The mutants below are equivalent at the ports, or can be seen only through timing, power or chance.
+
+============== ========================== ====================================== =======================================
+Level          Place                      Change                                 Reason
+============== ========================== ====================================== =======================================
+partition      ``lane_fifo.sv:50``        ``second_word`` resets to 1            The first word after a pclk reset is
+                                                                                 dropped and the search restarts at the
+                                                                                 first pop. Both happen before the lane
+                                                                                 has block lock, where a lost word only
+                                                                                 adds to the skew ahead of the first
+                                                                                 head.
+partition      ``clock_mux.sv:8``         core_clk inverted in the partition's   The partition's core domain runs on the
+                                          scan mux                               falling edge. Without delays its lane
+                                                                                 words reach the top half a cycle
+                                                                                 earlier (latency 14.39 against 14.87
+                                                                                 cycles). Timing and equivalence checks
+                                                                                 see it.
+partition      ``clock_gate.sv:8``        pclk gate enable held high             The pclk branch is never gated. It
+                                                                                 closes only while every lane is idle
+                                                                                 and every FIFO is empty, and its flops
+                                                                                 then hold a state that further clocks
+                                                                                 do not change, so only idle power
+                                                                                 shows it.
+partition      ``block_aligner.sv:54``    ``fill`` restarts at 2                 A new search compares two steps early,
+                                                                                 inside the block that lost the lock or
+                                                                                 at words whose position after a reset
+                                                                                 the ports do not fix. The
+                                                                                 specification skips only the first 31
+                                                                                 bits of a search and leaves the rest
+                                                                                 free.
+partition      ``block_gearbox.sv:200``   block type loaded in every cycle       While a header waits for data the
+                                                                                 block type is reloaded from it, and it
+                                                                                 is loaded again when the header is
+                                                                                 taken, before any use. Equivalent, but
+                                                                                 the proof did not finish.
+============== ========================== ====================================== =======================================
