@@ -17,9 +17,11 @@ mutants over all modules and 20 in control logic, and the bench runs on every on
 Level              All caught    Control       Lines         Branches
 ================== ============= ============= ============= ==============
 ``lane_octet``     27 of 30      18 of 20      218 of 218    115 of 116
+``deskew_station`` 26 of 30      18 of 20      885 of 885    433 of 435
 ================== ============= ============= ============= ==============
 
-The branch not reached is the scan side of the clock muxes, since ``scan_mode`` is low in every run.
+The branches not reached are the scan side of the clock muxes, since ``scan_mode`` is low in every run, and one
+arm of ``engine_merge.sv`` line 128 (an event slot of an active port whose state is still idle).
 
 Ten of the partition's mutants survived the bench before the tests below were added. The tests were written from
 the specification and catch five of them.
@@ -78,4 +80,32 @@ partition      ``block_gearbox.sv:200``   block type loaded in every cycle      
                                                                                  is loaded again when the header is
                                                                                  taken, before any use. Equivalent, but
                                                                                  the proof did not finish.
+top            ``lane_output.sv:42``      seed loaded on every EIEOS code, with  Loads in cycles without a word are
+                                          or without a word                      harmless except at an ordered-set
+                                                                                 header that waits for its first symbol
+                                                                                 while stale buffer bits read 00h. A
+                                                                                 test reaches that only by chance.
+top            ``lane_fifo.sv:50``        ``gap`` kept through a pclk reset      The flag marks at most the first entry
+                                                                                 after the reset, whose pop restarts a
+                                                                                 search that has not locked.
+top            ``port_lanes.sv:58``       x16 lane group inverted for port 4     Port 4 is never active at x16, so
+                                                                                 ``port_active`` masks the result.
+                                                                                 Equivalent.
+top            ``clock_root.sv:100``      ``div_select`` ignores ``pll_select``  The interlock matters only when the
+                                                                                 divided side's request is set while
+                                                                                 the core_pll gate is still open, after
+                                                                                 a core reset at 16 GT/s or a pulse on
+                                                                                 ``ctl_rate_f16`` shorter than its
+                                                                                 synchronizers. Both gates then pass
+                                                                                 one core_pll cycle together while the
+                                                                                 core is in reset or every port is
+                                                                                 down, which no port shows without
+                                                                                 delays.
+top            ``deskew_slice.sv:70``     assembly stage kept when lock is lost  A lane that loses lock restarts its
+                                                                                 port, which delivers again only from a
+                                                                                 marker, and the marker clears the
+                                                                                 stage. Equivalent.
+top            ``context_init.sv:10``     bit 2 of the init entry inverted       The sequencer writes the same 32
+                                                                                 entries in another order within the
+                                                                                 same 32 cycles. Equivalent.
 ============== ========================== ====================================== =======================================
