@@ -46,5 +46,7 @@ reads -4.9 ps on this path.
 
 The ECO stage now runs once for each mode and corner, with one corner loaded as sign-off loads them. On the routed
 database it found nothing to repair in f32, f16 and scan_shift at SS, and in scan_shift at FF it inserted 34 hold
-buffers and rerouted 68 nets. That rebuild, its views and a new sign-off run were not finished in this session,
-so the row stays in signoff/pending with the figure above.
+buffers and destroyed the wires of 68 nets. The incremental detailed route then stopped with a connectivity
+break on ``cfg_lane_number[6]``, a port net that the stage holds untouched, as the first ECO attempt of octet-06
+had on an untouched net. The row stays in signoff/pending with the figure above. What remains to try is to
+destroy the wires of the nets the router names as well, or to route every net again on the kept guides.

@@ -47,7 +47,8 @@ Open:
 
 - Partition: -3.2 ps of shift hold at FF from `scan_in[10]`. The flow had not timed shift paths behind the clock
   gates (the kit's gate views pass no edge with the test enable held at 1); the repairs now read them as sign-off
-  does, and the ECO stage repairs the routed database one mode and corner a session.
+  does, and the ECO stage checks the routed database one mode and corner a session. It found the miss (-4.9 ps)
+  and added 34 hold buffers, but its incremental route stopped on a connectivity break of an untouched port net.
 - Mutants are not yet a CI step, and the partition's draw is at 80% of 30.
 - The top's global and detailed routing, GDS and sign-off; flat timing and skew across the levels; idle power;
   `make signoff` exists but has not been run through to the top's GDS.
