@@ -6,7 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 
 THREADS ?= 4
 
-.PHONY: all model bench early ci signoff clean
+.PHONY: all model bench mutants early ci signoff clean
 
 all: octet-place top-place
 
@@ -22,6 +22,11 @@ model:
 bench:
 	signoff run signoff/lane_octet.toml --only lock,design,bench --out build/signoff_bench_octet
 	signoff run signoff/deskew_station.toml --only lock,design,bench --out build/signoff_bench_top
+
+# coverage and mutant draws of both levels
+mutants:
+	signoff run signoff/lane_octet.toml --only coverage,mutants -j $(THREADS) --out build/signoff_mutants_octet
+	signoff run signoff/deskew_station.toml --only coverage,mutants -j $(THREADS) --out build/signoff_mutants_top
 
 # constraints and taps before routing
 early: octet-place top-synth

@@ -11,7 +11,8 @@ Mutants
 -------
 
 The coverage and mutant checks of ``signoff`` run the bench on the RTL of each level. Each mutant draw holds 30
-mutants over all modules and 20 in control logic, and the bench runs on every one of them.
+mutants over all modules and 20 in control logic, and the bench runs on every one of them. ``make mutants`` runs
+both checks on both levels, which takes about 18 minutes at four threads, and CI runs it after the bench.
 
 ================== ============= ============= ============= ==============
 Level              All caught    Control       Lines         Branches
