@@ -34,13 +34,13 @@ timing figure that involves them is an estimate.
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,614 placed | partition sign-off run |
 | Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 61,829 placed after the tree, before hold repair | runs/deskew_station_clock_tree.rst |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; partition 24 of 30 (80%) in its sign-off run | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | `make mutants` on commit 8316b97; survivors in doc/verification.rst |
 
 Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
 reference model and its vectors; the whole RTL at full size; the testbench, whose 12 runs pass under
 `signoff run --only lock,design,bench` on both levels; three-mode constraints of both levels, which pass
 `signoff run --early`; both levels placed on their floorplans. The partition's sign-off run passes every check
-but shift-mode hold at FF, mutants and the record (SIGNOFF FAIL only because the pending rows of the problems that
+but shift-mode hold at FF, mutants (since passed with the new bench tests) and the record (SIGNOFF FAIL only because the pending rows of the problems that
 the rebuild cleared were still listed).
 
 Open:
@@ -49,7 +49,6 @@ Open:
   gates (the kit's gate views pass no edge with the test enable held at 1); the repairs now read them as sign-off
   does, and the ECO stage checks the routed database one mode and corner a session. It found the miss (-4.9 ps)
   and added 34 hold buffers, but its incremental route stopped on a connectivity break of an untouched port net.
-- Mutants are not yet a CI step, and the partition's draw is at 80% of 30.
 - The top's global and detailed routing, GDS and sign-off; flat timing and skew across the levels; idle power;
   `make signoff` exists but has not been run through to the top's GDS.
 - RTL freeze is not declared.
@@ -76,8 +75,9 @@ command `signoff`, which is the project's sign-off. `make model` also needs Debi
 
 | Target | What it does |
 |---|---|
-| `bash .ci/run` | the test command: reference-model self-check, `signoff run --only lock,design,bench` on both levels, the partition's flow through placement and the top's synthesis, the floorplan and scan check, and `signoff run --early` on both levels |
+| `bash .ci/run` | the test command: reference-model self-check, `signoff run --only lock,design,bench` and then the coverage and mutant checks on both levels, the partition's flow through placement and the top's synthesis, the floorplan and scan check, and `signoff run --early` on both levels |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
+| `make mutants` | `signoff run --only coverage,mutants` on both levels |
 | `make octet-place`, `make top-place` | synthesis to detailed placement of each level |
 | `make octet-views`, `make top-final` | each level to its routed database and GDS (the partition with its views for the top) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
