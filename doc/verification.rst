@@ -110,3 +110,11 @@ top            ``context_init.sv:10``     bit 2 of the init entry inverted      
                                                                                  entries in another order within the
                                                                                  same 32 cycles. Equivalent.
 ============== ========================== ====================================== =======================================
+
+Known weakness
+--------------
+
+The section of ``test=idle`` that withholds one word in 16 on each lane independently fails with ``+seed=3`` and
+``+seed=5``, because independent gaps let the lanes drift apart without bound. Sign-off runs the default seed 1,
+where it passes, so the result of that section depends on the seed. The gap test added for the mutant draw
+withholds words on every lane at once and does not share the weakness.
