@@ -80,7 +80,17 @@ dict for {name net} $touched {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc build/deskew_station/reports/5_eco_${mode}_${corner}_drc.rpt -verbose 1
+set drc_report build/deskew_station/reports/5_eco_${mode}_${corner}_drc.rpt
+
+# An incremental route can stop on a pin of an untouched net that it can no longer reach. Every wire is then
+# destroyed and the whole block routed again on the kept guides.
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    puts "eco: incremental route stopped ($message), routing every net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+}
 
 write_db $::env(TOP_OUTPUT)
