@@ -26,3 +26,4 @@ top-E,deskew_station,global route,f32,0.021,0.000,0.025,1185,,,,,band at 50% aft
 top-E,deskew_station,clock tree,f32,-0.696,-160.592,-0.008,,,,,,scan ports on the core clock; hold repair with both corners; 5_hold at SS,runs/deskew_station_clock_tree.rst
 top-F,deskew_station,detailed placement,f32,0.020,0.000,0.022,7,,,,,band at 45%; die 382.8 x 176.0; partition scan ports beside them,runs/deskew_station_clock_tree.rst
 top-F,deskew_station,clock tree,f32,-0.091,-0.612,0.014,,,,,,hold in five sessions of one mode and corner; 5785 hold buffers,runs/deskew_station_clock_tree.rst
+octet-08,lane_octet,eco,scan_shift,3.573,,0.008,,0,,,,trial: shift-hold ECO routed on the kept guides; hold +8.0 ps at FF; 5 slew misses at FF up to 321.8 ps; not in the flow,runs/octet-08-shift-hold-eco.rst
