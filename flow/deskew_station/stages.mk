@@ -99,10 +99,12 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	$(abspath $(LANE_OCTET_LEF))
 
-# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails
+# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; an empty
+# session list passes the routed database on as it is
+TOP_ECO_SESSIONS ?= f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
-	for session in f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF; do \
+	for session in $(TOP_ECO_SESSIONS); do \
 	  output=$(TOP_BUILD)/5_eco_$$session.odb; \
 	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
 	    "$$input flow/deskew_station/eco.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
