@@ -21,7 +21,7 @@ def need(path, what="file"):
 
 
 def work(name):
-    folder = ROOT / "build" / "checks" / name
+    folder = ROOT / os.environ.get("CHECK_OUT", "build/checks") / name
     folder.mkdir(parents=True, exist_ok=True)
     return folder
 

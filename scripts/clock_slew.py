@@ -86,7 +86,10 @@ def body():
         margin = limit - float(slew)
         if worst_margin is None or margin < worst_margin[0]:
             worst_margin = (margin, float(slew), limit)
-    return worst_margin[0] >= 0, f"{worst_margin[1]:.1f}ps", f"{worst_margin[2]:g}ps"
+    estimated = [corner for corner, (*_, extracted) in views.items() if not extracted]
+    if estimated:
+        print(f"clock_slew: not judged, since the {', '.join(estimated)} views rest on estimated parasitics")
+    return worst_margin[0] >= 0 and not estimated, f"{worst_margin[1]:.1f}ps", f"{worst_margin[2]:g}ps"
 
 
 if __name__ == "__main__":

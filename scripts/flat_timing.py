@@ -48,7 +48,11 @@ def body():
         for check_name, (wns, _) in slack.items():
             if worst is None or wns < worst:
                 worst = wns
-    return worst >= 0, f"{worst:.1f}ps"
+    # estimated parasitics give a figure, never a pass
+    estimated = [corner for corner, (*_, extracted) in views.items() if not extracted]
+    if estimated:
+        print(f"flat_timing: not judged, since the {', '.join(estimated)} views rest on estimated parasitics")
+    return worst >= 0 and not estimated, f"{worst:.1f}ps"
 
 
 if __name__ == "__main__":

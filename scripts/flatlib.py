@@ -1,3 +1,4 @@
+import filecmp
 import os
 import re
 from concurrent.futures import ThreadPoolExecutor
@@ -10,19 +11,36 @@ MACRO_LIBS = [KIT / "lib" / "NLDM" / "fakeregfile_64x64.lib", KIT / "lib" / "NLD
 CORNERS = {"SS": "max", "FF": "min"}
 
 
-def add_arguments(parser):
-    parser.add_argument("--top", nargs=3, required=True, metavar=("NAME", "ODB", "SIGNOFF_DIR"))
+def add_arguments(parser, top_required=True):
+    parser.add_argument("--top", nargs=3, required=top_required, metavar=("NAME", "ODB", "SIGNOFF_DIR"))
     parser.add_argument("--partition", nargs=3, action="append", default=[], metavar=("NAME", "ODB", "SIGNOFF_DIR"))
     parser.add_argument("--jobs", type=int, default=2)
 
 
+COMPARED = {}
+
+
+def same_layout(first, second):
+    key = (str(Path(first).resolve()), str(Path(second).resolve()))
+    if key not in COMPARED:
+        COMPARED[key] = filecmp.cmp(first, second, shallow=False)
+    return COMPARED[key]
+
+
 def view(name, odb, signoff, corner):
-    # sign-off's netlist and extracted parasitics where both exist, else the database's with estimated parasitics
+    # Sign-off's netlist and extracted parasitics count only where that run exported this very database, else the
+    # database's own netlist is timed with parasitics estimated from its placement.
+    odb = need(odb, f"{name} database")
     netlist = Path(signoff) / "layout" / "final.v"
     spef = Path(signoff) / "parasitics" / f"{corner}.spef"
+    exported = Path(signoff) / "layout" / "final.odb"
+    reason = "no extraction yet"
     if netlist.is_file() and spef.is_file():
-        return netlist, spef, f"{name}: {netlist} with extracted parasitics {spef}", True
-    odb = need(odb, f"{name} database")
+        if not exported.is_file():
+            raise Miss(f"{signoff} has parasitics but no layout/final.odb to show which database they belong to")
+        if same_layout(exported, odb):
+            return netlist, spef, f"{name}: {netlist} with extracted parasitics {spef}", True
+        reason = f"{signoff} was extracted from another database"
     folder = work(f"views/{name}")
     netlist, spef = folder / f"{name}.v", folder / f"{name}.spef"
     stamp = folder / "source.txt"
@@ -31,7 +49,7 @@ def view(name, odb, signoff, corner):
         stamp.unlink(missing_ok=True)
         run_tcl("openroad", "export_view.tcl", {"odb": odb, "netlist": netlist, "spef": spef}, folder, "export", minutes=30)
         stamp.write_text(source)
-    return netlist, spef, f"{name}: {odb} with parasitics estimated from the placement's wire RC (no extraction yet)", False
+    return netlist, spef, f"{name}: {odb} with parasitics estimated from the placement's wire RC ({reason})", False
 
 
 def flat_views(arguments, corners):
@@ -56,9 +74,11 @@ def flat_views(arguments, corners):
     return views
 
 
+# the partition copies are the instances that take a parasitics file of their own
 def settings(top, corner, netlists, spefs, sdc, propagated=1):
     return {"top": top, "corner": corner, "macro_libs": " ".join(map(str, MACRO_LIBS)),
             "netlists": " ".join(map(str, netlists)), "spefs": " ".join(map(str, spefs)),
+            "partitions": " ".join(str(path) for path in spefs[2::2]),
             "sdc": ROOT / need(sdc, "constraints"), "propagated": propagated}
 
 

@@ -14,7 +14,7 @@ def cell_power(path):
     if power is None:
         raise Miss(f"{path} ran no power check")
     if power["status"] != "pass":
-        failed = [item["name"] for item in power.get("items", []) if item["status"] != "pass"]
+        failed = [f"{item['name']}: {item.get('text', '')}" for item in power.get("items", []) if item["status"] != "pass"]
         raise Miss(f"{path}: the power check did not pass ({', '.join(failed) or power['status']})")
     figures = power.get("figures", {})
     if "power_mw" not in figures:
@@ -33,7 +33,8 @@ def body():
         idle, idle_window = cell_power(idle_report)
         if full_window == idle_window:
             raise Miss(f"{name}: both runs count the same window ({full_window}), so the windows were not applied")
-        print(f"idle_power {name} x{copies}: full load {full:.4g} mW ({full_window}), idle {idle:.4g} mW ({idle_window})")
+        print(f"idle_power {name} x{copies}: full load {full:.4g} mW ({full_window}), idle {idle:.4g} mW ({idle_window}), "
+              f"{100.0 * idle / full if full > 0 else float('nan'):.1f}% of its full load")
         full_total += int(copies) * full
         idle_total += int(copies) * idle
     if full_total <= 0:

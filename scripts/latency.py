@@ -1,20 +1,35 @@
 #!/usr/bin/env python3
 import glob
+import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
-from checklib import Miss, check
+from checklib import ROOT, Miss, check
 
 LIMIT_CYCLES = 24.0
 
 
-def from_report(path):
-    report = json.loads(path.read_text())
+# a report counts only for the sources it ran: every rtl, sim and tb file that it lists must be unchanged
+def changed_sources(report):
+    sources = {name: digest for name, digest in report.get("inputs", {}).items() if name.startswith(("rtl/", "sim/", "tb/"))}
+    if not any(name.startswith("rtl/") for name in sources):
+        return ["its list of rtl inputs, which is empty"]
+    changed = []
+    for name, digest in sources.items():
+        path = ROOT / name
+        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            changed.append(name)
+    return changed
+
+
+def from_report(path, report):
     bench = report["checks"]["bench"]
     runs = ", ".join(f"{item['name']} {item['status']}" for item in bench.get("items", []))
     print(f"latency: {path}, bench {bench['status']} ({runs or 'no runs'})")
+    if bench["status"] != "pass":
+        raise Miss(f"{path}: the bench did not pass, so its latency does not count")
     if "bench_latency_cycles" not in report.get("figures", {}):
         raise Miss(f"{path} has no bench_latency_cycles: no passing run printed FIGURE latency_cycles")
     return float(report["figures"]["bench_latency_cycles"])
@@ -35,20 +50,29 @@ def from_log(path):
 def body():
     paths = sorted({Path(name) for pattern in sys.argv[1:] for name in glob.glob(pattern)},
                    key=lambda path: path.stat().st_mtime)
-    reports = []
+    reports, stale = {}, []
     for path in paths:
         if path.suffix != ".json":
             continue
         try:
-            if "bench" in json.loads(path.read_text()).get("checks", {}):
-                reports.append(path)
+            report = json.loads(path.read_text())
         except (OSError, ValueError):
             raise Miss(f"{path} is not a readable report") from None
+        if "bench" not in report.get("checks", {}):
+            continue
+        changed = changed_sources(report)
+        if changed:
+            stale.append(f"{path} ({changed[0]})")
+            continue
+        reports[path] = report
+    if stale:
+        print(f"latency: {len(stale)} reports of other sources are left out, newest {stale[-1]}")
     logs = [path for path in paths if path.suffix == ".log"]
     if not reports and not logs:
-        raise Miss(f"no sign-off report with a bench run, and no bench log, in {' '.join(sys.argv[1:]) or 'the arguments'}")
-    newest = max(reports + logs, key=lambda path: path.stat().st_mtime)
-    cycles = from_report(newest) if newest.suffix == ".json" else from_log(newest)
+        raise Miss(f"no sign-off report with a bench run of the current sources ({len(stale)} of other ones), and no bench log, "
+                   f"in {' '.join(sys.argv[1:]) or 'the arguments'}")
+    newest = max([*reports, *logs], key=lambda path: path.stat().st_mtime)
+    cycles = from_report(newest, reports[newest]) if newest.suffix == ".json" else from_log(newest)
     return cycles <= LIMIT_CYCLES, f"{cycles:g}cycles"
 
 
