@@ -37,8 +37,8 @@ R9           An 8 um channel between a face-to-face RAM pair     serious   Pair 
              must hold 384 scan flops, 256 muxes and hold cells,                                                          (runs, top floorplan)
              98% full.
 R10          The cut at octet 2's west edge needs 2,560 wires    serious   Lanes are assembled at their RAMs and cross    centre-cut run: overflow 103,768
-             against about 1,700 usable tracks.                            as 32-bit words, reversal folds into the       to 1,166, still open
-                                                                           transpose: about 1,100 wires remain.
+             against about 1,700 usable tracks.                            as 32-bit words, reversal folds into the       to 1,166; none in the routed top's
+                                                                           transpose: about 1,100 wires remain.           global route (runs, top route)
 R11          RAMs clocked 50 ps early, 40 ps of partition        serious   RAMs clocked at the mean, input hold repaired  flat skew measurement with OCV
              spread and 37 ps of derate on the unshared path               with delay cells, 100 ps shared as 40 inside   (not run yet)
              make 107 ps of skew.                                          a partition, 20 of top balance, 40 of derate.
