@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
+import argparse
 import re
-import sys
 
 import kit_models
 from checklib import ROOT, Miss, check, run, work
@@ -166,15 +166,21 @@ endmodule
 # Every register and memory starts unknown. All resets are held past their minimum lengths with the clocks running
 # and the lanes toggling, then released, and two APB reads follow.
 def body():
-    top_file = ROOT / (sys.argv[1] if len(sys.argv) > 1 else "rtl/deskew_station.sv")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top", nargs="?", default="rtl/deskew_station.sv")
+    parser.add_argument("--rtl", default="rtl", help="folder of the design's sources")
+    arguments = parser.parse_args()
+    top_file = ROOT / arguments.top
     if not top_file.is_file():
         raise Miss(f"{top_file} does not exist")
     top = top_file.stem
     folder = work("reset_xcheck")
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+    rtl = sorted((ROOT / arguments.rtl).glob("*.sv"))
     package = [path for path in rtl if path.name == "dsk_pkg.sv"]
     if not package:
-        raise Miss("rtl/dsk_pkg.sv does not exist")
+        raise Miss(f"{arguments.rtl}/dsk_pkg.sv does not exist")
+    if top_file not in rtl:
+        raise Miss(f"{top_file} is not among the sources in {arguments.rtl}")
     sources = package + [path for path in rtl if path not in package] + sorted((ROOT / "sim").glob("*.sv"))
     cells = kit_models.write(kit_models.used_cells(path.read_text() for path in sources), folder / "cells.v")
     (folder / "bench.sv").write_text(bench(top, ports(top_file)))
