@@ -118,3 +118,58 @@ The section of ``test=idle`` that withholds one word in 16 on each lane independ
 ``+seed=5``, because independent gaps let the lanes drift apart without bound. Sign-off runs the default seed 1,
 where it passes, so the result of that section depends on the seed. The gap test added for the mutant draw
 withholds words on every lane at once and does not share the weakness.
+
+Own checks
+----------
+
+Nine scripts cover the targets of the requirements that ``signoff`` does not measure. ``make own-checks`` runs them
+on the final layouts, and ``OCTET_ODB``, ``TOP_ODB``, ``OCTET_SIGNOFF``, ``TOP_SIGNOFF`` and ``CHECK_OUT`` on make's
+command line point them at other layouts and another output folder. Each check prints one line
+``CHECK name PASS|FAIL figure limit``, and a check that cannot run fails. Timing is read from sign-off's netlist and
+extracted parasitics only where that sign-off run was made on the database given. Otherwise the database's own
+netlist is timed with parasitics estimated from its placement, and the check prints its figures and fails. The flat
+views repeat each partition's crossing exceptions (no hold check from its asynchronous inputs, and one period
+without clock latency between pclk and core_clk), because the partition's SDC sets them on its own ports.
+
+``make own-checks-selftest`` runs every check on an input that must fail it, and passes only if the check fails
+with the expected line. The inputs are made at run time by ``scripts/bad_inputs.py`` from the partition's sign-off
+run and from the cases in ``tests/cases/own_checks``. The self-test takes about 6 minutes at two threads, and its 11
+cases passed on the partition's final layout.
+
+==================== ==================================== ====================================== ================================
+Check                Target                               Bad input in the self-test             Last result
+==================== ==================================== ====================================== ================================
+``slvt-share``       SLVT at most 25% of the cells        partition netlist with every cell      PASS, 7.3% in the partition and
+                                                          swapped to SLVT (100.0%), and the      2.9% at the top
+                                                          partition database cut to a third
+                                                          (cannot run)
+``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, not judged: core_clk 729.4
+                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  ps in f32 and 1,408.0 ps in f16,
+                     pclk insertion from the partition    larger (pclk insertion 410.7 ps, skew  skew 183.4 ps; pclk 211.3 ps,
+                     pin 350 ps, skew 80 ps               125.4 ps)                              skew 41.1 ps
+``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, not judged: setup -90.2 ps
+                     across both levels, in every mode    -1,354.8 ps)                           (f32 SS), hold -23.4 ps (f32 and
+                     and corner                                                                  f16 FF)
+``utilization``      floorplan within 5 points of 58% in  partition floorplan with every second  FAIL, partition 58.0%, top 24.7%
+                     the partition and 52% at the top     cell removed (29.0%)                   (-27.3 points)
+``latency``          at most 24 core cycles from the PIPE passing bench report of the current    PASS, 14.87 cycles
+                     pins to ``ll_``                      sources at 26.5 cycles
+``idle-power``       idle standard-cell power at most 15% power reports whose idle window is     FAIL, cannot run: the top has no
+                     of full load, from the same workload 35.0% of full load                     final layout
+``scan-shift-sim``   every chain shifts without a         one flop's scan input tied low (2      PASS, 24 partition chains and
+                     mismatch                             tracing problems), and another run     140 flat top chains
+                                                          with its scan enable held low (109
+                                                          mismatched bits)
+``reset-xcheck``     no control output unknown after      RTL copy in which the reset leaves     PASS, 0 of 9,850 samples unknown
+                     reset                                ``segment_port`` unknown
+``clock-slew``       clock-path slew within the SDC's     partition SDC with a 10 ps limit (39.5 PASS with nothing judged, since
+                     ``set_max_transition -clock_path``   ps measured)                           no SDC sets a limit
+==================== ==================================== ====================================== ================================
+
+The last results are of the partition's final layout (``lane_octet`` ``6_final.odb`` with its sign-off extraction)
+and of the top after clock-tree synthesis and hold repair (``deskew_station`` ``5_hold.odb``, placed and not
+routed). The top has no extraction yet, so its clock insertion and flat timing rest on estimated parasitics and are
+not judged. The top's power needs its final layout and was not run, so the idle share of the station is not known.
+The partition alone draws 0.489 mW in the idle window against 22.44 mW at full load (2.2%). The top's utilization
+miss follows from the datapath band over the RAM row, whose height the floorplan section of the specification
+derives.
