@@ -31,6 +31,6 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "true")
 view.set_config("text-visible", "false")
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(target, 1200, 560)
