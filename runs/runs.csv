@@ -27,3 +27,5 @@ top-E,deskew_station,clock tree,f32,-0.696,-160.592,-0.008,,,,,,scan ports on th
 top-F,deskew_station,detailed placement,f32,0.020,0.000,0.022,7,,,,,band at 45%; die 382.8 x 176.0; partition scan ports beside them,runs/deskew_station_clock_tree.rst
 top-F,deskew_station,clock tree,f32,-0.091,-0.612,0.014,,,,,,hold in five sessions of one mode and corner; 5785 hold buffers,runs/deskew_station_clock_tree.rst
 octet-08,lane_octet,eco,scan_shift,3.573,,0.008,,0,,,,trial: shift-hold ECO routed on the kept guides; hold +8.0 ps at FF; 5 slew misses at FF up to 321.8 ps; not in the flow,runs/octet-08-shift-hold-eco.rst
+top-G,deskew_station,global route,f32,-0.032,-0.049,-0.041,0,,,,,no overflow; repair to +5.1 ps before the incremental route,runs/deskew_station_route.rst
+top-G,deskew_station,sign-off,all,-0.109,,-0.200,0,161,68104,,,SIGNOFF FAIL; routed without ECO; unbuffered scan_en; ir 13.2%/19.3%; 161 markers at the partitions north pins,runs/deskew_station_route.rst

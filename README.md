@@ -12,45 +12,54 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 ## Status
 
-Not signed off. The full RTL, its specification, models and testbench are in, the partition is routed and has a
-full sign-off run, and the top is placed with its clock tree and hold repair. The top is not yet routed. Figures
-come from commit 2688499 and the runs named beside them; the SRAMs have a typical-only timing view, so every
-timing figure that involves them is an estimate.
+Not signed off. Both levels are routed to GDS and have a full `signoff run`: the partition (octet-07 layout,
+runs/octet-07-signoff.rst, commit cff4932) and, for the first time, the top (top-G, runs/deskew_station_route.rst,
+on the octet-07 views, flow at commit cf846fb). The top went to sign-off straight from detailed routing, without
+its ECO sessions. Figures come from those runs and from the own checks named beside them; the SRAMs have a
+typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is not declared.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, all lanes at 32 GT/s | at least 99.5% | 100.07% | bench `test=workload` |
-| Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload` |
+| Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
 | Setup, partition, every mode and corner | met | +124.8 ps (f32 SS) | partition sign-off run, runs/octet-07-signoff.rst |
-| Hold, partition, every mode and corner | met | f32 and f16 +4.4 ps; scan_shift FF -3.2 ps | partition sign-off run, runs/octet-07-signoff.rst |
-| Setup and hold, top | met | -4.8 ps setup after the tree; hold +7.5 ps at FF after repair (placement estimates) | runs/deskew_station_clock_tree.rst |
+| Hold, partition, every mode and corner | met | f32 and f16 +4.4 ps; scan_shift FF -3.2 ps (+8.0 ps in the trial of runs/octet-08-shift-hold-eco.rst, not in the flow) | partition sign-off run |
+| Setup and hold, top, every mode and corner | met | setup -108.6 ps (f32 SS, core reset fanout); hold -200.2 ps (f16 SS, root-ready synchronizer), -89.4 ps in shift, -43.6 ps in f32; routed without ECO | top sign-off run (top-G) |
+| Top routing | no marker, no short | 161 router markers and 2 shorts at the partitions' north pins | top sign-off run (top-G) |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 35 ps | partition sign-off run |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186 ps mean at SS | partition sign-off run |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | top registers 539 ps mean at SS, partition registers 490 to 536 ps (placement estimates, no flat check yet) | runs/deskew_station_clock_tree.rst |
-| SLVT share | at most 25% | 4.8% partition, 3.8% top (placed) | `make slvt-share` |
-| Idle power against full load | at most 15% | not measured | |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14% at 13.4 mW of workload power; top not measured | partition sign-off run |
-| Top global-route overflow | none | 7 tracks in the placement's five-round check (from 103,768) | runs/deskew_station_clock_tree.rst |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured on the routed top (the own check needs the top's sign-off extraction; last estimate on the placed top 729 ps in f32, skew 183 ps) | `make clock-insertion` on 5_hold.odb |
+| SLVT share | at most 25% | 7.3% partition, 3.0% top | `make slvt-share` on both final layouts |
+| Idle power against full load | at most 15% | partition 2.2%; top not measured | `make idle-power` (partition only) |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top 13.2% on VDD, 19.3% on VSS at the context RAMs | both sign-off runs |
+| Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
+| Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,614 placed | partition sign-off run |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 61,829 placed after the tree, before hold repair | runs/deskew_station_clock_tree.rst |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 68,104 routed | top sign-off run |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | `make mutants` on commit 8316b97; survivors in doc/verification.rst |
+| Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on both final layouts |
+| Control outputs after reset, four-state | none unknown | 0 of 9,850 samples | `make reset-xcheck` |
 
 Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
-reference model and its vectors; the whole RTL at full size; the testbench, whose 12 runs pass under
-`signoff run --only lock,design,bench` on both levels; three-mode constraints of both levels, which pass
-`signoff run --early`; both levels placed on their floorplans. The partition's sign-off run passes every check
-but shift-mode hold at FF, mutants (since passed with the new bench tests) and the record (SIGNOFF FAIL only because the pending rows of the problems that
-the rebuild cleared were still listed).
+reference model and its vectors; the whole RTL at full size; the testbench, whose runs pass under
+`signoff run --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode
+constraints of both levels, which pass `signoff run --early`; both levels routed to GDS. The project's own checks
+each fail on a bad input (`make own-checks-selftest`, doc/verification.rst).
 
-Open:
+Open (each in signoff/pending with its figure):
 
-- Partition: -3.2 ps of shift hold at FF from `scan_in[10]`. The flow had not timed shift paths behind the clock
-  gates (the kit's gate views pass no edge with the test enable held at 1); the repairs now read them as sign-off
-  does, and the ECO stage checks the routed database one mode and corner a session. It found the miss (-4.9 ps)
-  and added 34 hold buffers, but its incremental route stopped on a connectivity break of an untouched port net.
-- The top's global and detailed routing, GDS and sign-off; flat timing and skew across the levels; idle power;
-  `make signoff` exists but has not been run through to the top's GDS.
+- Partition: -3.2 ps of shift hold at FF from `scan_in[10]`, and its record. An ECO that routes every net again on
+  the kept guides closes it (+8.0 ps) but leaves five slew misses of 2 ps at FF (runs/octet-08-shift-hold-eco.rst);
+  it is not yet in the flow, since the top is built on the current views.
+- Top: the top's sign-off run fails on routing and LVS (161 markers and 2 shorts at the
+  partitions' north pins, whose M5 pins stand beside the partition's M5 strap ends), electrical (the top's
+  `scan_en` is unbuffered: 11,723 slew misses), slack (no ECO session ran; figures in the table), IR drop at the
+  context RAMs, crossings (the PHY resets into the partitions lack an entry, and the rate select's entry matches
+  nothing under case analysis), structure (12 constant `ll_seg_port` bits not yet listed) and the record.
+- Own checks on the final layouts: flat timing, clock insertion and skew, and idle power were not run on the
+  routed top; utilization misses at the top (24.7% against 52%).
+- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage.
 - RTL freeze is not declared.
 
 ## Documents
@@ -83,4 +92,5 @@ command `signoff`, which is the project's sign-off. `make model` also needs Debi
 | `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
 | `make early` | `signoff run --early` on both levels |
 | `make own-checks` | the project's own checks of the targets that `signoff` does not measure |
+| `make own-checks-selftest` | each own check on a bad input, passing only when the check fails |
 | `make model` | the Murphi protocol models (outside CI) |
