@@ -42,8 +42,8 @@ R10          The cut at octet 2's west edge needs 2,560 wires    serious   Lanes
 R11          RAMs clocked 50 ps early, 40 ps of partition        serious   RAMs clocked at the mean, input hold repaired  flat skew measurement with OCV
              spread and 37 ps of derate on the unshared path               with delay cells, 100 ps shared as 40 inside   (not run yet)
              make 107 ps of skew.                                          a partition, 20 of top balance, 40 of derate.
-r1           Divider and glitch-free mux registers on            minor     Left out of the chains with a listed reason,   scan shift simulation (not run yet)
-             core_pll_clk break a core chain in scan shift.                 and ``scan_mode`` forces the select.
+r1           Divider and glitch-free mux registers on            minor     Left out of the chains with a listed reason,   scan shift simulation: 164 chains,
+             core_pll_clk break a core chain in scan shift.                 and ``scan_mode`` forces the select.          no mismatch (routed layouts)
 r2           Reads and writes of a half on one parity meet on    minor     Writes on the opposite parity to reads.        bench ``test=workload``
              one address and cost a cycle.                                                                                (``latency_cycles``)
 r3           A 50 ps early RAM clock is 27 ps at FF, so input    minor     Covered by R11.                                fast-corner hold of RAM inputs
