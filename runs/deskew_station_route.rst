@@ -70,7 +70,9 @@ Sign-off
                        fail hold/scan_shift/FF: -0.089355 ns, apb_pwdata[0] to u_apb_interface.u_apb_crossing.request_wdata[0]
     FAIL  ir           fail drop/VDD: 13.213 % (at most 2), 92.5 mV at u_deskew_engine.u_context_ram1.u_macro
                        fail drop/VSS: 19.335 % (at most 2), 135 mV at u_deskew_engine.u_context_ram0.u_macro
-    PASS  design, equiv, placement, bench, grid, coverage, gatesim, rtl, power, parasitics, corners, macros
+    FAIL  drc          fail rule/M5.AUX.3: 28 of 'M5 may not bend' at (218.83, 97.86) ... and 25 more
+                       fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (309.52, 97.86) ...
+    PASS  design, equiv, placement, bench, grid, coverage, gatesim, rtl, power, parasitics, corners, macros, mutants
 
 The largest miss is the top's ``scan_en``: it drives 10,435 scan flops unbuffered, as the partition's did before
 octet-07, so the same buffering at placement is the first fix. The setup miss is the core reset's fanout, and the

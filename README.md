@@ -52,7 +52,7 @@ Open (each in signoff/pending with its figure):
 - Partition: -3.2 ps of shift hold at FF from `scan_in[10]`, and its record. An ECO that routes every net again on
   the kept guides closes it (+8.0 ps) but leaves five slew misses of 2 ps at FF (runs/octet-08-shift-hold-eco.rst);
   it is not yet in the flow, since the top is built on the current views.
-- Top: the top's sign-off run fails on routing and LVS (161 markers and 2 shorts at the
+- Top: the top's sign-off run fails on routing, DRC and LVS (161 markers, 32 rule items and 2 shorts at the
   partitions' north pins, whose M5 pins stand beside the partition's M5 strap ends), electrical (the top's
   `scan_en` is unbuffered: 11,723 slew misses), slack (no ECO session ran; figures in the table), IR drop at the
   context RAMs, crossings (the PHY resets into the partitions lack an entry, and the rate select's entry matches
