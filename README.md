@@ -25,7 +25,7 @@ typical-only timing view, so every timing figure that involves them is an estima
 | Setup, partition, every mode and corner | met | +124.8 ps (f32 SS) | partition sign-off run, runs/octet-07-signoff.rst |
 | Hold, partition, every mode and corner | met | f32 and f16 +4.4 ps; scan_shift FF -3.2 ps (+8.0 ps in the trial of runs/octet-08-shift-hold-eco.rst, not in the flow) | partition sign-off run |
 | Setup and hold, top, every mode and corner | met | setup -108.6 ps (f32 SS, core reset fanout); hold -200.2 ps (f16 SS, root-ready synchronizer), -89.4 ps in shift, -43.6 ps in f32; routed without ECO | top sign-off run (top-G) |
-| Top routing | no marker, no short | 161 router markers and 2 shorts at the partitions' north pins | top sign-off run (top-G) |
+| Top routing | no marker, no short | 161 router markers, 32 DRC items and 2 shorts at the partitions' north pins | top sign-off run (top-G) |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 35 ps | partition sign-off run |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186 ps mean at SS | partition sign-off run |
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured on the routed top (the own check needs the top's sign-off extraction; last estimate on the placed top 729 ps in f32, skew 183 ps) | `make clock-insertion` on 5_hold.odb |
