@@ -74,6 +74,9 @@ Sign-off
                        fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (309.52, 97.86) ...
     PASS  design, equiv, placement, bench, grid, coverage, gatesim, rtl, power, parasitics, corners, macros, mutants
 
+The routing, clocks, sdc, constrained, exceptions, levels and record checks had not finished after 50 minutes
+(their timing audits were still running) and have no result from this run.
+
 The largest miss is the top's ``scan_en``: it drives 10,435 scan flops unbuffered, as the partition's did before
 octet-07, so the same buffering at placement is the first fix. The setup miss is the core reset's fanout, and the
 hold misses are what the ECO sessions would have repaired; in f16 the root-ready synchronizer's first stage is

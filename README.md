@@ -12,10 +12,11 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have a full `signoff run`: the partition (octet-07 layout,
+Not signed off. Both levels are routed to GDS and have a `signoff run`: the partition (octet-07 layout,
 runs/octet-07-signoff.rst, commit cff4932) and, for the first time, the top (top-G, runs/deskew_station_route.rst,
 on the octet-07 views, flow at commit cf846fb). The top went to sign-off straight from detailed routing, without
-its ECO sessions. Figures come from those runs and from the own checks named beside them; the SRAMs have a
+its ECO sessions, and its run had not finished the routing, clocks, sdc, constrained, exceptions,
+levels and record checks (timing audits still running after 50 minutes) when work stopped. Figures come from those runs and from the own checks named beside them; the SRAMs have a
 typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is not declared.
 
 | Target | Limit | Measured | Source |
