@@ -1,10 +1,13 @@
 source flow/common/kit.tcl
 source flow/common/timed_gates.tcl
 source flow/deskew_station/views.tcl
+source flow/deskew_station/octet_edges.tcl
 set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 
 read_db $::env(TOP_INPUT)
+set trimmed [trim_straps_at_octets]
+set edge_nets [nets_under_trimmed_straps]
 read_top_views [list $corner]
 set ::clock_tree_built 1
 read_sdc constraints/deskew_station/$mode.sdc
@@ -28,7 +31,7 @@ puts [format "routed $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capa
 
 # Extraction drops the router's patches, so a clean database is passed on as it was read, and a repaired one is
 # routed again before it is written.
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $trimmed == 0} {
     puts "eco: nothing to repair"
     file copy -force $::env(TOP_INPUT) $::env(TOP_OUTPUT)
     exit
@@ -49,8 +52,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 remove_fillers
 
+# The scan enable is held by case analysis in every mode, so repair_design would leave its loads on the port
+# buffer. It is released for the repair.
 global_route -start_incremental
-repair_design
+set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis $scan_enable [get_ports scan_en]
 if {$setup < 0} { repair_timing -setup -setup_margin 5 }
 if {$hold < 0} {
     unset_dont_use [get_lib_cells HB*]
@@ -74,6 +82,9 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
     }
+}
+foreach net $edge_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source flow/deskew_station/octet_edges.tcl
 read_db build/deskew_station/2_floorplan.odb
 
 # supplies
@@ -28,9 +29,13 @@ if {$strap % 2 == 0} { incr strap }
 set offset [expr {1.5 + 4.32 * $strap}]
 set count [expr {int((double([$core dy]) / $dbu - $offset) / 8.64) + 1}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $offset -number_of_straps $count
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# mesh straps in between, as flow/deskew_station/mesh.tcl adds them
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 21.6 -offset 16.2
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 21.6 -offset 16.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -52,6 +57,7 @@ define_pdn_grid -name octets -macro -cells lane_octet -voltage_domains CORE
 add_pdn_connect -grid octets -layers {M5 M6}
 
 pdngen
+trim_straps_at_octets
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -96,8 +96,12 @@ scan_stitch $chains $own_inputs $own_outputs {core_rst_n apb_presetn ctl_rate_f1
 write_db build/deskew_station/4_1_gpl.odb
 
 # electrical repair, legalization, setup repair
+# The scan enable is held by case analysis in every mode, so repair_design would leave its loads on the port
+# buffer. It is released for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20

@@ -44,7 +44,7 @@ top-floorplan: top-synth octet-views
 	  $(TOP_OPENROAD) flow/deskew_station/floorplan.tcl
 	@$(TOP_STAGE) 3_pdn $(TOP_BUILD)/logs/3_pdn.log \
 	  "$(TOP_BUILD)/3_pdn.odb" \
-	  "$(TOP_BUILD)/2_floorplan.odb flow/deskew_station/pdn.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/2_floorplan.odb flow/deskew_station/pdn.tcl flow/deskew_station/octet_edges.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/pdn.tcl
 
 top-place: top-floorplan
@@ -107,7 +107,7 @@ top-eco: top-route
 	for session in $(TOP_ECO_SESSIONS); do \
 	  output=$(TOP_BUILD)/5_eco_$$session.odb; \
 	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
-	    "$$input flow/deskew_station/eco.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	    "$$input flow/deskew_station/eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
 	    $(TOP_ROUTER) flow/deskew_station/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_eco_$$session.log; \
@@ -118,7 +118,7 @@ top-eco: top-route
 top-final: top-eco
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def" \
-	  "$(TOP_BUILD)/5_eco.odb flow/deskew_station/final.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/5_eco.odb flow/deskew_station/final.tcl flow/deskew_station/mesh.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/final.tcl
 	@$(TOP_STAGE) 6_gds $(TOP_BUILD)/logs/6_gds.log \
 	  "$(TOP_BUILD)/6_final.gds" \
