@@ -47,8 +47,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+# A scan input that reaches its first flop without a buffer can have its hold repaired on that net alone, so such
+# nets stay free.
 foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 1 }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set direct 0
+    if {[string match scan_in* [$bterm getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set direct 1 }
+        }
+    }
+    if {!$direct} { $net setDoNotTouch 1 }
 }
 remove_fillers
 
