@@ -29,8 +29,8 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "routed $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
     $setup $hold $electrical]
 
-# Extraction drops the router's patches, so a clean database is passed on as it was read, and a repaired one is
-# routed again before it is written.
+# Extraction drops the router's patches, so a clean database is passed on as it was read. A repaired one keeps its
+# new nets unrouted for the route after the last session.
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $trimmed == 0} {
     puts "eco: nothing to repair"
     file copy -force $::env(TOP_INPUT) $::env(TOP_OUTPUT)
@@ -47,12 +47,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# A scan input that reaches its first flop without a buffer can have its hold repaired on that net alone, so such
-# nets stay free.
+# The scan enable, and a scan input that reaches its first flop without a buffer, can be repaired only on the port's
+# own net, so those nets stay free.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set direct 0
+    set direct [expr {[$bterm getName] eq "scan_en"}]
     if {[string match scan_in* [$bterm getName]]} {
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "SI"} { set direct 1 }
@@ -99,19 +99,6 @@ foreach net $edge_nets {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route"
 global_route -end_incremental
-set drc_report build/deskew_station/reports/5_eco_${mode}_${corner}_drc.rpt
-
-# An incremental route can stop on a pin of an untouched net that it can no longer reach. Every wire is then
-# destroyed and the whole block routed again on the kept guides.
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    puts "eco: incremental route stopped ($message), routing every net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -output_drc $drc_report -verbose 1
-}
-
 write_db $::env(TOP_OUTPUT)

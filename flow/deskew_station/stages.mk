@@ -99,8 +99,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	$(abspath $(LANE_OCTET_LEF))
 
-# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; an empty
-# session list passes the routed database on as it is
+# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; then every
+# net routed again if any session repaired; an empty session list passes the routed database on as it is
 TOP_ECO_SESSIONS ?= f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
@@ -109,11 +109,17 @@ top-eco: top-route
 	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
 	    "$$input flow/deskew_station/eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
-	    $(TOP_ROUTER) flow/deskew_station/eco.tcl || exit 1; \
+	    $(TOP_OPENROAD) flow/deskew_station/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_eco_$$session.log; \
 	  input=$$output; \
 	done; \
-	cmp -s $$input $(TOP_BUILD)/5_eco.odb || cp $$input $(TOP_BUILD)/5_eco.odb
+	if cmp -s $$input $(TOP_BUILD)/5_2_route.odb; then \
+	  cmp -s $$input $(TOP_BUILD)/5_eco.odb || cp $$input $(TOP_BUILD)/5_eco.odb; \
+	else \
+	  $(TOP_STAGE) 5_eco_route $(TOP_BUILD)/logs/5_eco_route.log "$(TOP_BUILD)/5_eco.odb" \
+	    "$$input flow/deskew_station/eco_route.tcl $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_eco.odb $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
+	fi
 
 top-final: top-eco
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
