@@ -514,7 +514,12 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the rails. The partition has straps on M3 to M5 and its power pins on M5. The top has straps on M5
-and M6 that reach the partitions' M5 pins and the RAMs' M4 supply stripes, and a mesh on M8 and M9 fed from a bump
-array modelled as points. The bumps stand on a 50 um grid, VDD and VSS alternating, and each feeds its rail's
-nearest M9 strap at one point. The static drop is shared as 0.5% in a partition and 2.0% at the top, since the two add.
+and M6 that reach the partitions' M5 pins and the RAMs' M4 supply stripes, M7 straps at 10.8 um for each rail, and a
+mesh on M8 and M9 at 10.8 um for each rail, fed from a bump array modelled as points. The bumps stand on a 50 um grid,
+VDD and VSS alternating. A bump's 16 um pad feeds each of its rail's M9 straps under it at points 4 um apart, and a
+bump with no strap of its rail under the pad feeds the nearest one. The static drop is shared as 0.5% in a partition
+and 2.0% at the top, since the two add.
+
+The partitions' pins stand on every M5 track of their north edge, so the top's M5 straps start 1.2 um above that
+edge, where the first top row begins.
 For the drop analysis each deskew RAM is taken at 3 mW and each context RAM at 1.5 mW.

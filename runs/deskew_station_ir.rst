@@ -1,0 +1,45 @@
+Top static drop: grid and feed-point trials (top-G)
+===================================================
+
+The sign-off run of top-G read 13.2% of static drop on VDD and 19.3% on VSS, against 2.0% for the top. To find
+where the drop arises, the routed database of top-G was analysed again with OpenROAD's ``analyze_power_grid`` in
+a scratch session. Each instance carried its power from that run's power report, each deskew RAM 3.0 mW and each
+context RAM 1.5 mW more, and each partition 13.4 mW (octet-07). Layer resistances were those that sign-off uses,
+with 0.401 ohm a square on M7 to M9. The first trial repeats the sign-off figure exactly, so the others compare
+with it. Only VDD was analysed.
+
+.. code-block:: text
+
+    trial 0, top-G as routed
+    Average IR drop  : 4.65e-02 V
+    Worstcase IR drop: 9.25e-02 V
+    Percentage drop  : 13.21 %
+
+========================================================================== ============ =============
+Trial                                                                      Worst drop   Mean drop
+========================================================================== ============ =============
+0: top-G as routed, one 1.6 um point a bump                                13.21%       46.5 mV
+1: M8 and M9 straps of 2.0 um halfway between the grid's own               9.14%        33.3 mV
+2: trial 1, points 4 um apart on the rail's M9 straps under a 16 um pad    5.44%        13.4 mV
+3: trial 2, M7 straps halfway between the grid's own                       4.70%        12.2 mV
+========================================================================== ============ =============
+
+The mean drop is set by the M8 and M9 mesh and by how the bumps feed it. With one point a bump, the current of
+about 20 mA spreads from a 1.6 um square into a mesh of 1.6 um straps at 21.6 um, and most of the drop arises
+within a few microns of the point. Halving the mesh's pitch and feeding each strap under the pad's footprint
+takes the mean from 46.5 to 13.4 mV.
+
+The worst drop then stands at the deskew and context RAMs in the RAM row (y = 100 to 120 um), about 2.5 points
+above the logic around them. Each RAM draws about 9 mA through its M4 stripes and the M5 straps above them into
+the M6 straps, 0.288 um wide at 8.64 um, which carry it sideways to the M7 straps at up to 10.8 um. Halving the M7
+pitch (trial 3) shortens that path and helps by 0.7 points. M7 carries 3.7% of the signal wiring at global route,
+so the grid can take more of it.
+
+Outcome
+-------
+
+The M8 and M9 straps of trial 1 go onto the routed top in the final stage (``flow/deskew_station/mesh.tcl``),
+since they touch no signal layer, and the feed points follow the pad of trial 2 (``bump_sources.py``). The M7
+straps of trial 3 need a new route, so they are in the grid stage for the next build of the top from its grid.
+With the measures of trial 3 the top still misses 2.0%. The RAM row needs a denser M6 and M7 over the RAMs, which
+has not been tried.
