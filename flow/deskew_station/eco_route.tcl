@@ -3,8 +3,9 @@ source flow/common/kit.tcl
 read_db $::env(TOP_INPUT)
 read_kit_liberty
 
-# On the routed top an incremental detailed route of the repaired nets reported over a million markers in its
-# first pass, so after the repairs every wire is destroyed and the whole block routed again on the kept guides.
+# The sessions extract in the same session as they repair, and extract_parasitics rewrites every wire without the
+# router's patches; an incremental route on such a database reported over a million markers in its first pass. So
+# every wire is destroyed and the whole block routed again on the kept guides.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
