@@ -12,11 +12,10 @@ kit_dont_use
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # extracted wires, one corner a session as sign-off reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef build/lane_octet/reports/5_eco_${mode}_${corner}_before.spef
-write_spef $spef
-read_spef $spef
+# Extraction rewrites every wire of its database and drops the router's
+# patches, after which an incremental route fails on nets it never touched.
+# It runs in a session of its own, and this one reads its parasitics.
+read_spef $::env(OCTET_ECO_SPEF)
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -24,10 +23,8 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "routed $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
     $setup $hold $electrical]
 
-# Extraction drops the router's patches, so a clean database is passed on as
-# it was read, and a repaired one is routed again before it is written. A
-# repair aims at 10 ps of hold, since flat timing reads a partition's hold 4
-# to 6 ps worse than the partition alone.
+# A repair aims at 10 ps of hold, since flat timing reads a partition's hold
+# 4 to 6 ps worse than the partition alone.
 set hold_margin 10
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
     puts "eco: nothing to repair"
@@ -45,9 +42,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# A buffer on a port's own net left the router unable to reach the port pin
-# (a connectivity break on cfg_lane_number[6]), so port nets are kept as
-# they are and repairs go behind the port buffers.
+# Port nets are kept as they are, so that repairs go behind the port buffers
+# and the pins' loads in the partition's views stay those of placement.
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 1 }
 }
@@ -79,7 +75,27 @@ dict for {name net} $touched {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route \
-    -output_drc build/lane_octet/reports/5_eco_${mode}_${corner}_drc.rpt -verbose 1
+set drc_report build/lane_octet/reports/5_eco_${mode}_${corner}_drc.rpt
 
+# incremental route, else every net again
+# Should the incremental route still stop on a net it can't finish, every
+# wire is destroyed and the block routed again on the kept guides.
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    puts "eco: incremental route stopped ($message), routing every net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
+}
 write_db $::env(OCTET_ECO_OUTPUT)
+
+# result in this mode and corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set spef build/lane_octet/reports/5_eco_${mode}_${corner}_after.spef
+write_spef $spef
+read_spef $spef
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: rerouted $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $electrical]

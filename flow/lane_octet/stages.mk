@@ -105,14 +105,20 @@ octet-route: octet-cts
 	@$(call octet_reports,5_route)
 
 # timing repair on the routed database, a no-op when nothing fails
+# Parasitics are extracted in a session apart, since extraction rewrites the
+# wires that the repair session must keep for its incremental route.
 octet-eco: octet-route
 	@input=$(OCTET_BUILD)/5_route.odb; \
 	for session in f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF; do \
 	  output=$(OCTET_BUILD)/5_eco_$$session.odb; \
+	  spef=$(OCTET_BUILD)/reports/5_eco_$${session}_before.spef; \
+	  $(OCTET_STAGE) 5_extract_$$session $(OCTET_BUILD)/logs/5_extract_$$session.log "$$spef" \
+	    "$$input flow/lane_octet/extract.tcl $(OCTET_COMMON)" \
+	    env OCTET_ECO_INPUT=$$input OCTET_ECO_SPEF=$$spef $(OCTET_OPENROAD) flow/lane_octet/extract.tcl || exit 1; \
 	  $(OCTET_STAGE) 5_eco_$$session $(OCTET_BUILD)/logs/5_eco_$$session.log "$$output" \
-	    "$$input flow/lane_octet/eco.tcl flow/common/timed_gates.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
+	    "$$input $$spef flow/lane_octet/eco.tcl flow/common/timed_gates.tcl $(OCTET_COMMON) $(OCTET_SDC)" \
 	    env OCTET_MODE=$${session%_*} OCTET_CORNER=$${session##*_} OCTET_ECO_INPUT=$$input OCTET_ECO_OUTPUT=$$output \
-	    $(OCTET_OPENROAD) flow/lane_octet/eco.tcl || exit 1; \
+	    OCTET_ECO_SPEF=$$spef $(OCTET_OPENROAD) flow/lane_octet/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(OCTET_BUILD)/logs/5_eco_$$session.log; \
 	  input=$$output; \
 	done; \
