@@ -29,8 +29,8 @@ scan_shift SS hold       +1.7 ps         +32.3 ps
 slew misses at FF        0               5
 ======================== =============== ===============
 
-The full route closes the shift hold, but it lengthened the wires of one net that already stood at 318.5 ps of
-its 320 ps slew limit at FF, and five of its loads now read up to 321.8 ps (``_60283_/A2``, ``_60266_/A2``,
+The full route closes the shift hold, but it lengthened the wires of net440, which stood at 305.9 ps of its
+320 ps slew limit at FF before, and five of its loads now read up to 321.8 ps (``_60283_/A2``, ``_60266_/A2``,
 ``_60183_/B``, ``_60184_/A2``, ``_60257_/B``). A second trial, with ``repair_design -slew_margin 5 -cap_margin 5``
 in the ECO's repair so that such nets are buffered before the route, and with the full route only as the fallback
 when the incremental one stops, was started and then stopped to give its memory to the top's detailed route. It
