@@ -75,6 +75,12 @@ if {$hold < 0} {
     repair_timing -hold -hold_margin 5
     kit_dont_use
 }
+# resized cells are legalized too, since a larger master overlapped its locked neighbours
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+}
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
