@@ -30,3 +30,4 @@ octet-08,lane_octet,eco,scan_shift,3.573,,0.008,,0,,,,trial: shift-hold ECO rout
 top-G,deskew_station,global route,f32,-0.032,-0.049,-0.041,0,,,,,no overflow; repair to +5.1 ps before the incremental route,runs/deskew_station_route.rst
 top-G,deskew_station,sign-off,all,-0.109,,-0.200,0,161,68104,,,SIGNOFF FAIL; routed without ECO; unbuffered scan_en; ir 13.2%/19.3%; 161 markers at the partitions north pins,runs/deskew_station_route.rst
 octet-09,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS; ECO extracts in a session of its own and routes the 34 shift-hold buffers incrementally,runs/octet-09-shift-hold-flow.rst
+top-H,deskew_station,detailed route,,,,,,31,,,,ECO of top-G: straps trimmed at the partitions' north edge and four repair sessions; full route on the kept guides in six passes; no marker at the partitions' edge,runs/deskew_station_eco.rst

@@ -1,0 +1,88 @@
+Top ECO on the routed database of top-G (top-H)
+===============================================
+
+top-H starts from the routed database of top-G (``5_2_route.odb``, flow at commit cf846fb, octet-07 views) and
+runs the top's ECO stage of commit 07ebf90. The grid and placement stages of top-G are not rebuilt, so the M7
+straps of ``pdn.tcl`` at 10.8 um do not appear in this layout; M7 keeps its 21.6 um pitch.
+
+Partition edges
+---------------
+
+The top's M5 straps started on the partitions' north edge, where the partitions' pins stand on every M5 track.
+Each VDD strap covered two or three pins, and the router could reach those only through the partition's M6
+supply rails, which left the 161 markers, 32 DRC items and 2 shorts of top-G. The first session trims each strap
+to start 1.2 um above the edge, where the first top row begins, and removes the vias on the trimmed part (82
+straps and 82 M5 to M6 vias). The 126 nets on the pins under those straps lost their wires; every one of the 98
+nets with a marker in top-G is among them.
+
+.. code-block:: text
+
+    octet edges: 164 supply shapes trimmed above the partitions
+
+Repair sessions
+---------------
+
+Each session reads its mode's SDC at one corner with extracted parasitics, repairs, and writes the database
+without routing. The sessions for f32 FF and scan_shift SS were left out of this run for time
+(``TOP_ECO_SESSIONS="f32_SS f16_SS f16_FF scan_shift_FF"``).
+
+.. code-block:: text
+
+    routed f32 SS: setup -108.6 ps, hold -49.8 ps, 11723 slew or capacitance violations
+    eco: 1068 cells added, 1706 nets to route
+    routed f16 SS: setup -62.3 ps, hold -205.0 ps, 46 slew or capacitance violations
+    eco: 31 cells added, 69 nets to route
+    routed f16 FF: setup 386.4 ps, hold -107.6 ps, 28 slew or capacitance violations
+    eco: 224 cells added, 448 nets to route
+    routed scan_shift FF: setup 4315.4 ps, hold -116.8 ps, 29 slew or capacitance violations
+    eco: 222 cells added, 444 nets to route
+
+In f32 SS, ``repair_design`` built the tree of ``scan_en`` (1,002 buffers in 300 nets, most of them under the
+scan enable), setup repair took -108.6 ps to +5.3 ps, and 49 hold buffers took hold to +5.0 ps on the session's
+estimate. ``scan_in[3]`` to ``scan_in[6]`` reach their first flop's SI pin straight from the port, so their port
+nets were left free for hold repair. In f16 SS, 31 hold buffers took the root-ready synchronizer from -205.0 ps
+to +6.2 ps, and resizing took the ``ll_phase`` output from -62.3 ps to +13.1 ps. The FF sessions added 224 and
+222 hold buffers, each to +5.0 ps on its estimate. New nets carry no parasitics in these sessions, so the
+estimates are a little optimistic.
+
+Route
+-----
+
+An incremental route of the first session's repairs reported over a million markers in its first pass, at
+35 GB. The session had extracted its parasitics in the database it then routed, and ``extract_parasitics``
+rewrites every wire without the router's patches (the partition's ECO found 56,169 patch rectangles before and
+653 after). So the ECO's last step destroys every signal wire and routes the block again on the kept guides, at
+10 threads.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 45376.
+    [INFO DRT-0199]   Number of violations = 10010.
+    [INFO DRT-0199]   Number of violations = 7735.
+    [INFO DRT-0199]   Number of violations = 428.
+    [INFO DRT-0199]   Number of violations = 42.
+    [INFO DRT-0199]   Number of violations = 31.
+    5_eco_route: done in 4621 s
+
+The first attempt allowed 30 passes. After the fifth, each pass took 10 to 12 minutes on one tile and the markers
+stood at 31, 30 and 30, so it was stopped, and the limit set to five (``-droute_end_iter 5``, which ran six
+passes). Peak memory was 30.8 GB. None of the 31 markers is at the partitions' north edge any more. They lie in
+the top region between x = 166 and 198 um and y = 116 and 162 um (16 shorts, 9 spacing, 5 end-of-line and 1 cut
+spacing, on M1 to M6), around the centre of the RAM row and above it.
+
+Final stage
+-----------
+
+The final stage stopped at its placement check: twenty cells that the f32 SS setup repair had upsized in place
+stayed locked and overlap their neighbours (for example ``place9639``, now ``BUFx16f_ASAP7_75t_SL``, over
+``_086032_``).
+
+.. code-block:: text
+
+    [WARNING DPL-0005] Overlap check failed (20).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The ECO now unlocks resized cells before legalization (commit 037855d, not yet run). To read the repairs' effect
+in this session, ``6_final.odb`` was written by a copy of ``final.tcl`` without its placement check, and sign-off
+ran only its timing, electrical, power and drop checks on it. Placement, routing, DRC and LVS of this database
+are not judged, and it is not a hand-off layout.

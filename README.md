@@ -12,30 +12,32 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have a `signoff run`: the partition (octet-07 layout,
-runs/octet-07-signoff.rst, commit cff4932) and, for the first time, the top (top-G, runs/deskew_station_route.rst,
-on the octet-07 views, flow at commit cf846fb). The top went to sign-off straight from detailed routing, without
-its ECO sessions, and its run had not finished the routing, clocks, sdc, constrained, exceptions,
-levels and record checks (timing audits still running after 50 minutes) when work stopped. Figures come from those runs and from the own checks named beside them; the SRAMs have a
-typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is not declared.
+The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS on the octet-09 layout
+(runs/octet-09-shift-hold-flow.rst, run on commit 16b34ca with the partition's pending rows removed, figures in
+runs/signoff.csv). The top `deskew_station` is not signed off. Its last complete layout with sign-off figures is
+top-G (runs/deskew_station_route.rst, flow at commit cf846fb, octet-07 views), routed without ECO; the top's ECO of
+this flow (top-H, runs/deskew_station_eco.rst) repairs that database and routes it again, and its figures are
+given where its run reached them. The SRAMs have a typical-only timing view, so every timing figure that involves
+them is an estimate. RTL freeze is declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs
+a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, all lanes at 32 GT/s | at least 99.5% | 100.07% | bench `test=workload` |
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
-| Setup, partition, every mode and corner | met | +124.8 ps (f32 SS) | partition sign-off run, runs/octet-07-signoff.rst |
-| Hold, partition, every mode and corner | met | f32 and f16 +4.4 ps; scan_shift FF -3.2 ps (+8.0 ps in the trial of runs/octet-08-shift-hold-eco.rst, not in the flow) | partition sign-off run |
+| Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
+| Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
 | Setup and hold, top, every mode and corner | met | setup -108.6 ps (f32 SS, core reset fanout); hold -200.2 ps (f16 SS, root-ready synchronizer), -89.4 ps in shift, -43.6 ps in f32; routed without ECO | top sign-off run (top-G) |
-| Top routing | no marker, no short | 161 router markers, 32 DRC items and 2 shorts at the partitions' north pins | top sign-off run (top-G) |
-| core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 35 ps | partition sign-off run |
-| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186 ps mean at SS | partition sign-off run |
+| Top routing | no marker, no short | top-G: 161 router markers, 32 DRC items and 2 shorts at the partitions' north pins; top-H: 31 router markers in the top region, none at the partitions | top-G sign-off run; top-H ECO route, runs/deskew_station_eco.rst |
+| core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
+| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured on the routed top (the own check needs the top's sign-off extraction; last estimate on the placed top 729 ps in f32, skew 183 ps) | `make clock-insertion` on 5_hold.odb |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top | `make slvt-share` on both final layouts |
 | Idle power against full load | at most 15% | partition 2.2%; top not measured | `make idle-power` (partition only) |
 | Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top 13.2% on VDD, 19.3% on VSS at the context RAMs | both sign-off runs |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
-| Partition cells | plan 27,000 | 34,975 synthesized, 38,614 placed | partition sign-off run |
+| Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
 | Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 68,104 routed | top sign-off run |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | `make mutants` on commit 8316b97; survivors in doc/verification.rst |
@@ -43,25 +45,29 @@ typical-only timing view, so every timing figure that involves them is an estima
 | Control outputs after reset, four-state | none unknown | 0 of 9,850 samples | `make reset-xcheck` |
 
 Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
-reference model and its vectors; the whole RTL at full size; the testbench, whose runs pass under
-`signoff run --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode
-constraints of both levels, which pass `signoff run --early`; both levels routed to GDS. The project's own checks
-each fail on a bad input (`make own-checks-selftest`, doc/verification.rst).
+reference model and its vectors; the whole RTL at full size, frozen at ef4f89e; the testbench, whose runs pass
+under `signoff run --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode
+constraints of both levels, which pass `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-09).
+At the top, structure and crossings pass with the constant port bits and the PHY resets declared, and sdc,
+constrained and exceptions pass on top-G. The project's own checks each fail on a bad input
+(`make own-checks-selftest`, doc/verification.rst).
 
 Open (each in signoff/pending with its figure):
 
-- Partition: -3.2 ps of shift hold at FF from `scan_in[10]`, and its record. An ECO that routes every net again on
-  the kept guides closes it (+8.0 ps) but leaves five slew misses of 2 ps at FF (runs/octet-08-shift-hold-eco.rst);
-  it is not yet in the flow, since the top is built on the current views.
-- Top: the top's sign-off run fails on routing, DRC and LVS (161 markers, 32 rule items and 2 shorts at the
-  partitions' north pins, whose M5 pins stand beside the partition's M5 strap ends), electrical (the top's
-  `scan_en` is unbuffered: 11,723 slew misses), slack (no ECO session ran; figures in the table), IR drop at the
-  context RAMs, crossings (the PHY resets into the partitions lack an entry, and the rate select's entry matches
-  nothing under case analysis), structure (12 constant `ll_seg_port` bits not yet listed) and the record.
-- Own checks on the final layouts: flat timing, clock insertion and skew, and idle power were not run on the
-  routed top; utilization misses at the top (24.7% against 52%).
-- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage.
-- RTL freeze is not declared.
+- Top layout: top-H's final stage stopped on 20 cells that the ECO upsized in place while they were locked
+  (fixed in the ECO, commit 037855d, not yet run), and its full route left 31 router markers in the top region
+  (runs/deskew_station_eco.rst). The partitions' north-edge markers, DRC items and shorts of top-G are gone from
+  top-H's route. No top GDS carries the signed-off partition, so levels, DRC and LVS stand on top-G.
+- Top timing: top-G's misses are in the table; top-H's repairs are judged on a database without its placement
+  check. Clocks fail on top-G: port skew of the root-ready synchronizer's flop and of `ll_phase`, and 161 clock
+  pins over 60 ps of slew at TT.
+- Top IR drop: 13.2% / 19.3% on top-G; trials reach 4.7% with the denser M7 to M9 straps and the bump pads
+  (runs/deskew_station_ir.rst), and the RAM row needs denser M6 and M7. The M7 straps take a top built again from
+  its grid stage.
+- Own checks on the routed top: flat timing, clock insertion and skew, and idle power have not run on it;
+  utilization misses at the top (24.7% against 52%), set by the RAM row.
+- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage, and the
+  top's next build from its grid stage (trimmed straps, denser grid, `scan_en` buffered at placement) has not run.
 
 ## Documents
 
