@@ -83,3 +83,22 @@ hold misses are what the ECO sessions would have repaired; in f16 the root-ready
 timed from core_pll into the divided clock and needs its crossing written into the constraints. The drop is
 highest at the two context RAMs in the centre gap, where the RAMs' M4 supply stripes reach the mesh only through
 the M5 straps of the RAM grid. Each miss stands in signoff/pending with its figure.
+
+Clock and constraint checks
+---------------------------
+
+The clocks, sdc, constrained and exceptions checks, which had not finished in the run above, ran on their own on
+the same database (``signoff run --only sdc,constrained,exceptions,clocks -j 3``, 111 min):
+
+.. code-block:: text
+
+    FAIL  clocks       17 of 24 items passed, 6666 s
+            fail port_skew/f32/SS/core_pll: 0.10235 ns (at most 0.05), u_clock_root.u_root_ready_sync.data_out$_DFF_P_/CLK at 0.6737, mean 0.5713; 2 of 1185 port registers over
+            fail slew/f32/TT: 156.11 ps (at most 60), u_deskew_engine.u_engine_pipeline.merge_fields0[1]$_DFF_P_/CLK; 161 of 10450 pins over
+            fail port_skew/f32/FF/core_pll: 0.055973 ns (at most 0.05), u_clock_root.ll_phase$_DFF_P_/CLK at 0.2908, mean 0.3468; 2 of 1185 port registers over
+    PASS  constrained  26 of 26 items passed, 6666 s
+    PASS  exceptions   3 of 3 items passed, 6666 s
+    PASS  sdc          35 of 35 items passed, 6669 s
+
+The two port registers over their skew are the root-ready synchronizer's output flop and the ``ll_phase`` flop,
+both in the clock root. The slew misses are at TT only, on 161 clock pins of the engine pipeline.
