@@ -86,3 +86,27 @@ The ECO now unlocks resized cells before legalization (commit 037855d, not yet r
 in this session, ``6_final.odb`` was written by a copy of ``final.tcl`` without its placement check, and sign-off
 ran only its timing, electrical, power and drop checks on it. Placement, routing, DRC and LVS of this database
 are not judged, and it is not a hand-off layout.
+
+Sign-off of the repairs
+-----------------------
+
+``signoff run --only slack,electrical,ir,power,parasitics,corners`` on that database. Hold is met in every mode
+at every corner, and setup is not:
+
+============================ =============== ===============
+Figure                       top-G           top-H
+============================ =============== ===============
+hold, worst (f32, FF)        -28.7 ps        +1.8 ps
+hold, f16 SS                 -200.2 ps       +15.8 ps
+hold, scan_shift FF          -89.4 ps        +1.8 ps
+setup, f32 SS                -108.6 ps       -572.3 ps
+setup, f16 SS                -77.2 ps        -157.4 ps
+============================ =============== ===============
+
+The f16 SS session repaired the root-ready synchronizer's hold by delay cells on the net of ``settle[3]``, next
+to its driver, so they also delay the other loads of that flop (``pll_select``, ``div_select``) and the same path
+in f32, whose capture clock is core_pll. That path now sets the f32 figure. The synchronizer's first stage samples
+``root_ready`` as an asynchronous signal by design, so its hold in f16 is better taken as a crossing with a written
+reason than repaired with delay, and the delay cells removed. The core reset's fanout to ``slice[0]`` reads
+-265.1 ps after the full route, against +5.3 ps on the session's estimate, which carried no parasitics for the
+new nets.

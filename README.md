@@ -27,7 +27,7 @@ a reason from a report, a review or a failing test.
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
 | Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
 | Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
-| Setup and hold, top, every mode and corner | met | setup -108.6 ps (f32 SS, core reset fanout); hold -200.2 ps (f16 SS, root-ready synchronizer), -89.4 ps in shift, -43.6 ps in f32; routed without ECO | top sign-off run (top-G) |
+| Setup and hold, top, every mode and corner | met | top-H: hold met everywhere (+1.8 ps worst, FF); setup -572.3 ps (f32 SS, root-ready synchronizer behind the f16 hold repair's delay cells), -265.1 ps on the core reset fanout, -157.4 ps in f16. top-G, without ECO: setup -108.6 ps, hold -200.2 ps | top-H `signoff run --only slack,...` on a database without its placement check; top-G sign-off run |
 | Top routing | no marker, no short | top-G: 161 router markers, 32 DRC items and 2 shorts at the partitions' north pins; top-H: 31 router markers in the top region, none at the partitions | top-G sign-off run; top-H ECO route, runs/deskew_station_eco.rst |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
