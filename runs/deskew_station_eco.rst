@@ -110,3 +110,7 @@ in f32, whose capture clock is core_pll. That path now sets the f32 figure. The 
 reason than repaired with delay, and the delay cells removed. The core reset's fanout to ``slice[0]`` reads
 -265.1 ps after the full route, against +5.3 ps on the session's estimate, which carried no parasitics for the
 new nets.
+
+Slew misses fell from 11,723 to 254 at f32 SS, 3 of them on SE pins. The worst, 48.8 ns on the D and SETN pins of
+the reset synchronizers behind ``apb_presetn`` and ``core_rst_n``, stood in top-G as well; those port nets are
+kept as routed by the ECO and are not repaired.

@@ -58,9 +58,11 @@ Open (each in signoff/pending with its figure):
   (fixed in the ECO, commit 037855d, not yet run), and its full route left 31 router markers in the top region
   (runs/deskew_station_eco.rst). The partitions' north-edge markers, DRC items and shorts of top-G are gone from
   top-H's route. No top GDS carries the signed-off partition, so levels, DRC and LVS stand on top-G.
-- Top timing: top-G's misses are in the table; top-H's repairs are judged on a database without its placement
-  check. Clocks fail on top-G: port skew of the root-ready synchronizer's flop and of `ll_phase`, and 161 clock
-  pins over 60 ps of slew at TT.
+- Top timing: on top-H hold is met in every mode, but setup misses by 572.3 ps in f32 where the f16 hold repair
+  put delay cells behind the root-ready synchronizer's source flop; that crossing is to be taken as asynchronous
+  with a written reason instead. 254 slew misses remain at f32 SS, the worst on the reset ports' synchronizers.
+  Clocks fail on top-G: port skew of the root-ready synchronizer's flop and of `ll_phase`, and 161 clock pins over
+  60 ps of slew at TT.
 - Top IR drop: 13.2% / 19.3% on top-G; trials reach 4.7% with the denser M7 to M9 straps and the bump pads
   (runs/deskew_station_ir.rst), and the RAM row needs denser M6 and M7. The M7 straps take a top built again from
   its grid stage.
