@@ -114,3 +114,14 @@ new nets.
 Slew misses fell from 11,723 to 254 at f32 SS, 3 of them on SE pins. The worst, 48.8 ns on the D and SETN pins of
 the reset synchronizers behind ``apb_presetn`` and ``core_rst_n``, stood in top-G as well; those port nets are
 kept as routed by the ECO and are not repaired.
+
+The final stage's M8 and M9 straps and the feed points under each bump's pad took the drop from 13.2% and 19.3%
+to about a third, close to trial 2 of runs/deskew_station_ir.rst:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 2515 s
+            fail drop/VDD: 5.0804 % (at most 2), 35.6 mV at slice[6].u_slice.u_ram.u_macro (149.602, 113.28)
+            fail drop/VSS: 5.527 % (at most 2), 38.7 mV at slice[8].u_slice.u_ram.u_macro (210.838, 113.28)
+    figures: power_mw=202.92 period_ns=1 setup_slack_ns=-0.57229 hold_slack_ns=0.001754
+    SIGNOFF PARTIAL deskew_station (not signed off): 3 passed; open: ir, slack, electrical

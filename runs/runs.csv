@@ -31,3 +31,4 @@ top-G,deskew_station,global route,f32,-0.032,-0.049,-0.041,0,,,,,no overflow; re
 top-G,deskew_station,sign-off,all,-0.109,,-0.200,0,161,68104,,,SIGNOFF FAIL; routed without ECO; unbuffered scan_en; ir 13.2%/19.3%; 161 markers at the partitions north pins,runs/deskew_station_route.rst
 octet-09,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS; ECO extracts in a session of its own and routes the 34 shift-hold buffers incrementally,runs/octet-09-shift-hold-flow.rst
 top-H,deskew_station,detailed route,,,,,,31,,,,ECO of top-G: straps trimmed at the partitions' north edge and four repair sessions; full route on the kept guides in six passes; no marker at the partitions' edge,runs/deskew_station_eco.rst
+top-H,deskew_station,sign-off (timing, electrical, power, drop),all,-0.572,,0.002,,31,,,,PARTIAL on a database without its placement check; hold met everywhere; ir 5.08%/5.53%; 254 slew misses,runs/deskew_station_eco.rst

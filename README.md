@@ -34,7 +34,7 @@ a reason from a report, a review or a failing test.
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured on the routed top (the own check needs the top's sign-off extraction; last estimate on the placed top 729 ps in f32, skew 183 ps) | `make clock-insertion` on 5_hold.odb |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top | `make slvt-share` on both final layouts |
 | Idle power against full load | at most 15% | partition 2.2%; top not measured | `make idle-power` (partition only) |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top 13.2% on VDD, 19.3% on VSS at the context RAMs | both sign-off runs |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-H 5.08% on VDD, 5.53% on VSS at the deskew RAMs (top-G 13.2% / 19.3%) | partition sign-off run (octet-09); top-H `signoff run --only ...,ir` |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
@@ -63,9 +63,9 @@ Open (each in signoff/pending with its figure):
   with a written reason instead. 254 slew misses remain at f32 SS, the worst on the reset ports' synchronizers.
   Clocks fail on top-G: port skew of the root-ready synchronizer's flop and of `ll_phase`, and 161 clock pins over
   60 ps of slew at TT.
-- Top IR drop: 13.2% / 19.3% on top-G; trials reach 4.7% with the denser M7 to M9 straps and the bump pads
-  (runs/deskew_station_ir.rst), and the RAM row needs denser M6 and M7. The M7 straps take a top built again from
-  its grid stage.
+- Top IR drop: 5.08% / 5.53% on top-H with the in-between M8 and M9 straps and the bump pads (13.2% / 19.3% on
+  top-G); the denser M7 straps (4.7% in a trial, runs/deskew_station_ir.rst) take a top built again from its grid
+  stage, and the RAM row needs denser M6 and M7.
 - Own checks on the routed top: flat timing, clock insertion and skew, and idle power have not run on it;
   utilization misses at the top (24.7% against 52%), set by the RAM row.
 - `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage, and the
