@@ -38,7 +38,7 @@ a reason from a report, a review or a failing test.
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 68,104 routed | top sign-off run |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 68,104 routed | top-G sign-off run |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | `make mutants` on commit 8316b97; survivors in doc/verification.rst |
 | Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on both final layouts |
