@@ -409,7 +409,10 @@ the root clock gates. In f32 core_clk is ``core_pll``, in f16 it is ``core_div2`
 rate. Each partition's pclk root holds its own scan mux and idle clock gate, and so does its core_clk branch.
 
 The divider and the glitch-free mux's select registers run on ``core_pll_clk`` ahead of the scan mux. They are left
-out of the scan chains, and ``scan_mode`` forces the mux's select.
+out of the scan chains, and ``scan_mode`` forces the mux's select. The core reset is released only once the root has
+settled: a four-stage settling register on ``core_pll_clk`` rises four cycles after reset and stays high, and it
+reaches core_clk through a two-flop synchronizer. In f16 that is a crossing from ``core_pll`` into ``core_div2``, and
+the constraints bound it by one core period of data delay with no hold check, as every other crossing.
 
 In f16 the link layer must capture ``ll_`` on the rising edges of ``core_div2``. The station gives the phase at the
 boundary: ``ll_phase`` is a registered copy of the divider, launched by ``core_pll``, and is high in the

@@ -43,3 +43,13 @@ set phase_period 1000
 set apb_clock apb_clk
 set apb_period 10000
 source constraints/deskew_station/common.sdc
+
+set root_ready_launch [get_cells {u_clock_root.settle\[3\]$_SDFF_PN0_}]
+set root_ready_capture [get_pins {u_clock_root.u_root_ready_sync.stage1$_DFF_P_/D}]
+# The root-ready level leaves the settling register on core_pll and enters core_div2 through the root-ready
+# synchronizer; it rises once, four core_pll cycles after reset, and holds until the next reset. Timed as a
+# synchronous path, its hold check set the core_div2 capture against the core_pll launch a divider's delay earlier,
+# and its repair put delay cells on the settling register's output, which also feeds the clock selects. It is a
+# crossing like the others: bounded by one core period of data delay, with no hold check.
+set_max_delay -ignore_clock_latency -from $root_ready_launch -to $root_ready_capture $core_period
+set_false_path -hold -from $root_ready_launch -to $root_ready_capture

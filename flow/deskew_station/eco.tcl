@@ -16,12 +16,9 @@ kit_parasitics
 kit_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# extracted wires, one corner a session as sign-off reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef build/deskew_station/reports/5_eco_${mode}_${corner}_before.spef
-write_spef $spef
-read_spef $spef
+# wires as the previous session left them, extracted in a session of its own (extract.tcl); nets that an earlier
+# session touched have no wires yet and are timed without them
+read_spef $::env(TOP_SPEF)
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -29,9 +26,39 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "routed $mode $corner: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
     $setup $hold $electrical]
 
-# Extraction drops the router's patches, so a clean database is passed on as it was read. A repaired one keeps its
-# new nets unrouted for the route after the last session.
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $trimmed == 0} {
+# The session at the typical corner repairs clock-pin slew alone (clock_eco.tcl); the others repair timing and
+# electrical misses in their mode and corner.
+set clock_session [expr {$corner eq "TT"}]
+set clock_over 0
+if {$clock_session} {
+    source flow/deskew_station/clock_eco.tcl
+    set clock_over [clock_eco_report before 60]
+    set port_distance [clock_eco_port_distance {u_clock_root.ll_phase$_DFF_P_} ll_phase]
+    puts [format "clock eco: ll_phase register %.1f um from its port" $port_distance]
+}
+
+# A tie cell whose output reaches more than one pin is split, one tie cell a pin beside it: a single tie-high cell
+# drove 1,037 pins across the core (the deskew RAMs' write masks and the reset synchronizers' set and data pins)
+# with a 48.8 ns slew.
+set block [ord::get_db_block]
+set shared_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+            incr shared_ties
+        }
+    }
+}
+
+# A clean database is passed on as it was read. A repaired one keeps its new nets unrouted for the incremental
+# route after the last session.
+if {$clock_session} {
+    set clean [expr {$clock_over == 0 && $port_distance < 40}]
+} else {
+    set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
+}
+if {$clean && $trimmed == 0 && $shared_ties == 0} {
     puts "eco: nothing to repair"
     file copy -force $::env(TOP_INPUT) $::env(TOP_OUTPUT)
     exit
@@ -41,18 +68,20 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $trimmed == 0} {
 # Every cell that exists now is locked, so that only new and resized cells move, and nets whose pins were touched
 # lose their wires and are routed again. Port nets are kept as they are, since a buffer on a port's own net left
 # the router unable to reach the port pin.
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# The scan enable, and a scan input that reaches its first flop without a buffer, can be repaired only on the port's
-# own net, so those nets stay free.
+# The ports held by case analysis (the scan enable, the scan mode and the rate select), and a scan input that reaches
+# its first flop without a buffer, can be repaired only on the port's own net, so those nets stay free: the port
+# buffers leave out inputs under case analysis, and scan_mode reached seven pins across the core with 1.7 ns of
+# slew and ctl_rate_f16 three with 0.7 ns in top-H.
+set held_ports {scan_en scan_mode ctl_rate_f16}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set direct [expr {[$bterm getName] eq "scan_en"}]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set direct [expr {[$bterm getName] in $held_ports}]
     if {[string match scan_in* [$bterm getName]]} {
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "SI"} { set direct 1 }
@@ -61,19 +90,38 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {!$direct} { $net setDoNotTouch 1 }
 }
 remove_fillers
-
-# The scan enable is held by case analysis in every mode, so repair_design would leave its loads on the port
-# buffer. It is released for the repair.
 global_route -start_incremental
-set scan_enable [expr {$mode eq "scan_shift" ? 1 : 0}]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis $scan_enable [get_ports scan_en]
-if {$setup < 0} { repair_timing -setup -setup_margin 5 }
-if {$hold < 0} {
-    unset_dont_use [get_lib_cells HB*]
-    repair_timing -hold -hold_margin 5
-    kit_dont_use
+if {$shared_ties > 0} {
+    foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+        lassign [split $port /] cell pin
+        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+        repair_tie_fanout -separation 1 $library/$cell/$pin
+    }
+    puts "eco: $shared_ties shared tie cells split"
+}
+
+if {$clock_session} {
+    if {$port_distance >= 40} { clock_eco_port_flop {u_clock_root.ll_phase$_DFF_P_} ll_phase }
+    clock_eco_repair 52
+    clock_eco_report after 60
+} else {
+    # The held ports are constant in every mode, so repair_design would leave their loads on the port. They are
+    # released for the repair and held again after it, at the values of this mode's constraints.
+    set held_values [dict create scan_en [expr {$mode eq "scan_shift"}] scan_mode [expr {$mode eq "scan_shift"}] \
+        ctl_rate_f16 [expr {$mode eq "f16"}]]
+    dict for {port value} $held_values {
+        if {$mode ne "scan_shift" || $port ne "ctl_rate_f16"} { unset_case_analysis [get_ports $port] }
+    }
+    repair_design -slew_margin 5 -cap_margin 5
+    dict for {port value} $held_values {
+        if {$mode ne "scan_shift" || $port ne "ctl_rate_f16"} { set_case_analysis $value [get_ports $port] }
+    }
+    if {$setup < 0} { repair_timing -setup -setup_margin 5 }
+    if {$hold < 0} {
+        unset_dont_use [get_lib_cells HB*]
+        repair_timing -hold -hold_margin 5
+        kit_dont_use
+    }
 }
 # resized cells are legalized too, since a larger master overlapped its locked neighbours
 foreach inst [$block getInsts] {

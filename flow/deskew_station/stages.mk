@@ -99,16 +99,22 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	$(abspath $(LANE_OCTET_LEF))
 
-# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; then every
-# net routed again if any session repaired; an empty session list passes the routed database on as it is
-TOP_ECO_SESSIONS ?= f32_SS f32_FF f16_SS f16_FF scan_shift_SS scan_shift_FF
+# timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; each session
+# reads parasitics extracted from its input in a session apart, since extraction rewrites the wires that the
+# incremental route keeps; then the nets that the sessions touched are routed, if any session repaired; an empty
+# session list passes the routed database on as it is
+TOP_ECO_SESSIONS ?= f32_TT f32_SS f16_SS scan_shift_SS f32_FF f16_FF scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
 	for session in $(TOP_ECO_SESSIONS); do \
 	  output=$(TOP_BUILD)/5_eco_$$session.odb; \
+	  spef=$(TOP_BUILD)/reports/5_eco_$${session}_before.spef; \
+	  $(TOP_STAGE) 5_extract_$$session $(TOP_BUILD)/logs/5_extract_$$session.log "$$spef" \
+	    "$$input flow/deskew_station/extract.tcl $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_SPEF=$$spef $(TOP_OPENROAD) flow/deskew_station/extract.tcl || exit 1; \
 	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
-	    "$$input flow/deskew_station/eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
-	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output \
+	    "$$input $$spef flow/deskew_station/eco.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
 	    $(TOP_OPENROAD) flow/deskew_station/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_eco_$$session.log; \
 	  input=$$output; \
