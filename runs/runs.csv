@@ -32,3 +32,5 @@ top-G,deskew_station,sign-off,all,-0.109,,-0.200,0,161,68104,,,SIGNOFF FAIL; rou
 octet-09,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS; ECO extracts in a session of its own and routes the 34 shift-hold buffers incrementally,runs/octet-09-shift-hold-flow.rst
 top-H,deskew_station,detailed route,,,,,,31,,,,ECO of top-G: straps trimmed at the partitions' north edge and four repair sessions; full route on the kept guides in six passes; no marker at the partitions' edge,runs/deskew_station_eco.rst
 top-H,deskew_station,sign-off (timing, electrical, power, drop),all,-0.572,,0.002,,31,,,,PARTIAL on a database without its placement check; hold met everywhere; ir 5.08%/5.53%; 254 slew misses,runs/deskew_station_eco.rst
+top-I,deskew_station,detailed route,,,,,,2606,,,,ECO of top-G with the root-ready crossing bounded in f16, tie cells split, held ports repaired and a clock session at TT; incremental route stopped on DRT-1231 and the full route stopped at 2606 router markers,runs/deskew_station_top_i.rst
+top-I,deskew_station,sign-off,all,-0.303,-48.430,-0.006,,19,70815,9697.6,,SIGNOFF FAIL with 21 checks passing; clocks and levels pass; 19 routing items and 8 shorts at one spot; ir 5.08%/5.53%; 230 slew misses,runs/deskew_station_top_i.rst
