@@ -170,3 +170,9 @@ does: setup -303.1 ps in f32 SS, hold -6.0 ps at FF, f16 and scan_shift setup me
 ``make idle-power`` ran the power check of both levels on the full-load and the idle window of the workload: the
 station idles at 5.733 mW against 144 mW at full load, 4.0% (limit 15%); the partition 2.2%, the top's own logic
 7.0%.
+``make clock-insertion`` read core_clk flat from the root to all 21,506 sinks with the mode's constraints and
+derates: 713.6 ps of insertion and 193.4 ps of skew in f32 (plan 600 and 100), 1,269.0 ps and 192.2 ps in f16 (plan
+715 and 100), the latest sink context RAM 0's write clock and the earliest a partition's write-pointer
+synchronizer (top-H 732.6 ps and 216.5 ps). The partition's pclk from its pin: 212.4 ps, skew 40.1 ps.
+``make scan-shift-sim`` shifted all 164 chains through both levels' final netlists with no mismatched bit, and
+``make slvt-share`` read 7.3% at worst of the two levels (limit 25%).

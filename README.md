@@ -14,12 +14,13 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS on the octet-09 layout
 (runs/octet-09-shift-hold-flow.rst, run on commit 16b34ca with the partition's pending rows removed, figures in
-runs/signoff.csv). The top `deskew_station` is not signed off. Its last complete layout with sign-off figures is
-top-G (runs/deskew_station_route.rst, flow at commit cf846fb, octet-07 views), routed without ECO; the top's ECO of
-this flow (top-H, runs/deskew_station_eco.rst) repairs that database and routes it again, and its figures are
-given where its run reached them. The SRAMs have a typical-only timing view, so every timing figure that involves
-them is an estimate. RTL freeze is declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs
-a reason from a report, a review or a failing test.
+runs/signoff.csv). The top `deskew_station` is not signed off. Its layout is top-I (runs/deskew_station_top_i.rst):
+the ECO stage of commit c420c1f on the routed database of top-G (flow at commit cf846fb), with the signed-off
+partition's views and GDS. A complete `signoff run` of top-I in every mode ends in SIGNOFF FAIL with 21 checks
+passing; routing, LVS, DRC, IR drop, slack, electrical and record stay open in signoff/pending. Top figures below
+come from that run unless the row says otherwise. The SRAMs have a typical-only timing view, so every timing figure
+that involves them is an estimate. RTL freeze is declared at commit ef4f89e, the last change to `rtl/`; a later RTL
+change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,49 +28,53 @@ a reason from a report, a review or a failing test.
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
 | Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
 | Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
-| Setup and hold, top, every mode and corner | met | top-H: hold met everywhere (+1.8 ps worst, FF); setup -572.3 ps (f32 SS, root-ready synchronizer behind the f16 hold repair's delay cells), -265.1 ps on the core reset fanout, -157.4 ps in f16. top-G, without ECO: setup -108.6 ps, hold -200.2 ps | top-H `signoff run --only slack,...` on a database without its placement check; top-G sign-off run |
-| Top routing | no marker, no short | top-G: 161 router markers, 32 DRC items and 2 shorts at the partitions' north pins; top-H: 31 router markers in the top region, none at the partitions | top-G sign-off run; top-H ECO route, runs/deskew_station_eco.rst |
+| Setup and hold, top, every mode and corner | met | setup -303.1 ps (f32 SS, context RAM 1 write data, 531 endpoints), -34.5 ps (f32 TT); f16 and scan_shift met. Hold -6.0 ps (FF, deskew RAM write data, 40 endpoints), met at SS and TT | top-I sign-off run; `make flat-timing` reads the same |
+| Top routing | no marker, no short | 19 rule items, 8 shorts and 2 DRC items, all within 3 um of (176, 118) um at `slice[7]`'s RAM | top-I sign-off run |
+| Clock-pin slew at TT, top | at most 60 ps | 36.4 ps | top-I sign-off run (clocks pass) |
+| Port skew, top | 5% of the period | passes in every mode and corner | top-I sign-off run |
+| Top power | reported only | 203.0 mW at TT | top-I sign-off run |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not measured on the routed top (the own check needs the top's sign-off extraction; last estimate on the placed top 729 ps in f32, skew 183 ps) | `make clock-insertion` on 5_hold.odb |
-| SLVT share | at most 25% | 7.3% partition, 3.0% top | `make slvt-share` on both final layouts |
-| Idle power against full load | at most 15% | partition 2.2%; top not measured | `make idle-power` (partition only) |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-H 5.08% on VDD, 5.53% on VSS at the deskew RAMs (top-G 13.2% / 19.3%) | partition sign-off run (octet-09); top-H `signoff run --only ...,ir` |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 713.6 ps, skew 193.4 ps; f16: 1,269.0 ps, skew 192.2 ps, the latest sink a context RAM clock pin, the earliest a partition synchronizer (top-H 732.6 ps and 216.5 ps) | `make clock-insertion` on top-I |
+| SLVT share | at most 25% | 7.3% partition, 3.3% top | `make slvt-share` on octet-09 and top-I |
+| Idle power against full load | at most 15% | station 4.0% (5.733 mW against 144 mW); partition 2.2%, top's own logic 7.0% | `make idle-power` on top-I and octet-09 |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-I 5.08% on VDD, 5.53% on VSS at the deskew RAMs (top-G 13.2% / 19.3%) | partition sign-off run (octet-09); top-I sign-off run |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 68,104 routed | top-G sign-off run |
-| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | `make mutants` on commit 8316b97; survivors in doc/verification.rst |
-| Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on both final layouts |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 70,815 placed | top-I sign-off run |
+| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage (octet-09, top-I) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | sign-off mutants (octet-09, top-I); survivors in doc/verification.rst |
+| Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on octet-09 and top-I |
 | Control outputs after reset, four-state | none unknown | 0 of 9,850 samples | `make reset-xcheck` |
 
 Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
 reference model and its vectors; the whole RTL at full size, frozen at ef4f89e; the testbench, whose runs pass
 under `signoff run --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode
 constraints of both levels, which pass `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-09).
-At the top, structure and crossings pass with the constant port bits and the PHY resets declared, and sdc,
-constrained and exceptions pass on top-G. The project's own checks each fail on a bad input
-(`make own-checks-selftest`, doc/verification.rst).
+On top-I, 21 sign-off checks pass, among them structure, crossings, equivalence, gate simulation, placement, grid,
+power, sdc, constrained, exceptions, clocks (clock-pin slew and port skew) and levels (the GDS carries the
+signed-off partition). The project's own checks each fail on a bad input (`make own-checks-selftest`,
+doc/verification.rst); on top-I, flat timing agrees with sign-off and idle power passes.
 
 Open (each in signoff/pending with its figure):
 
-- Top layout: top-H's final stage stopped on 20 cells that the ECO upsized in place while they were locked
-  (fixed in the ECO, commit 037855d, not yet run), and its full route left 31 router markers in the top region
-  (runs/deskew_station_eco.rst). The partitions' north-edge markers, DRC items and shorts of top-G are gone from
-  top-H's route. No top GDS carries the signed-off partition, so levels, DRC and LVS stand on top-G.
-- Top timing: on top-H hold is met in every mode, but setup misses by 572.3 ps in f32 where the f16 hold repair
-  put delay cells behind the root-ready synchronizer's source flop; that crossing is to be taken as asynchronous
-  with a written reason instead. 254 slew misses remain at f32 SS, the worst on the reset ports' synchronizers.
-  Clocks fail on top-G: port skew of the root-ready synchronizer's flop and of `ll_phase`, and 161 clock pins over
-  60 ps of slew at TT.
-- Top IR drop: 5.08% / 5.53% on top-H with the in-between M8 and M9 straps and the bump pads (13.2% / 19.3% on
-  top-G); the denser M7 straps (4.7% in a trial, runs/deskew_station_ir.rst) take a top built again from its grid
-  stage, and the RAM row needs denser M6 and M7.
-- Own checks on the routed top: flat timing, clock insertion and skew, and idle power have not run on it;
-  utilization misses at the top (24.7% against 52%), set by the RAM row.
-- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage, and the
-  top's next build from its grid stage (trimmed straps, denser grid, `scan_en` buffered at placement) has not run.
+- Top routing, LVS and DRC: 19 rule items, 8 shorts and 2 DRC items at one spot, (176, 118) um at the west edge of
+  `slice[7]`'s RAM. The ECO's incremental route stopped on a pin without access point (DRT-1231), and the full
+  route that followed stopped at 2,606 router markers around the RAM row's centre, where the ECO had added 1,049
+  tie cells, 18 RAM clock buffers and the `scan_en` tree (runs/deskew_station_top_i.rst).
+- Top timing: setup -303.1 ps in f32 SS on context RAM 1's write data and -34.5 ps at TT; hold -6.0 ps at FF on
+  deskew RAM write data. f16 and scan_shift setup are met.
+- Top electrical: 230 slew misses at SS, the worst 1.93 ns on `scan_mode` at the clock root's gate test enable.
+- Top IR drop: 5.08% / 5.53% against 2.0% (top-G 13.2% / 19.3%). Three grid measures reached 4.7% in trials
+  (runs/deskew_station_ir.rst); the denser M7 takes a top built again from its grid stage, and the RAM row needs a
+  denser M6 and M7.
+- Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the
+  top (24.7% against 52%), set by the RAM row.
+- The top's record row: runs/signoff.csv has none, since the top is not signed off.
+- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage. The
+  committed constraints and placement script (root-ready crossing, tie cells at placement) are newer than top-G's
+  stages, so `make top-final` rebuilds the top from its floorplan, which has not run.
 
 ## Documents
 
