@@ -176,3 +176,9 @@ derates: 713.6 ps of insertion and 193.4 ps of skew in f32 (plan 600 and 100), 1
 synchronizer (top-H 732.6 ps and 216.5 ps). The partition's pclk from its pin: 212.4 ps, skew 40.1 ps.
 ``make scan-shift-sim`` shifted all 164 chains through both levels' final netlists with no mismatched bit, and
 ``make slvt-share`` read 7.3% at worst of the two levels (limit 25%).
+
+A second complete run, ``signoff run signoff/deskew_station.toml -j 8 --record --out
+build/signoff/deskew_station_rec``, on the same layout with the clocks and levels rows removed, read the same
+figures, passed 23 checks, and wrote the top's 20 figures to runs/signoff.csv. It failed only on the record row of
+the pending list, which then had nothing under it and is removed; routing, ir, drc, lvs, slack and electrical stay
+open.

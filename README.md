@@ -17,7 +17,9 @@ The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS
 runs/signoff.csv). The top `deskew_station` is not signed off. Its layout is top-I (runs/deskew_station_top_i.rst):
 the ECO stage of commit c420c1f on the routed database of top-G (flow at commit cf846fb), with the signed-off
 partition's views and GDS. A complete `signoff run` of top-I in every mode ends in SIGNOFF FAIL with 21 checks
-passing; routing, LVS, DRC, IR drop, slack, electrical and record stay open in signoff/pending. Top figures below
+passing; a second complete run with `--record` wrote the top's figures to runs/signoff.csv and passed 23 checks,
+failing only on its own stale record row (removed since). Routing, LVS, DRC, IR drop, slack and electrical stay
+open in signoff/pending. Top figures below
 come from that run unless the row says otherwise. The SRAMs have a typical-only timing view, so every timing figure
 that involves them is an estimate. RTL freeze is declared at commit ef4f89e, the last change to `rtl/`; a later RTL
 change needs a reason from a report, a review or a failing test.
@@ -71,7 +73,6 @@ Open (each in signoff/pending with its figure):
   denser M6 and M7.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the
   top (24.7% against 52%), set by the RAM row.
-- The top's record row: runs/signoff.csv has none, since the top is not signed off.
 - `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage. The
   committed constraints and placement script (root-ready crossing, tie cells at placement) are newer than top-G's
   stages, so `make top-final` rebuilds the top from its floorplan, which has not run.
