@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/timed_gates.tcl
 source flow/deskew_station/views.tcl
 source flow/deskew_station/octet_edges.tcl
+source flow/deskew_station/ties.tcl
 set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 
@@ -37,19 +38,11 @@ if {$clock_session} {
     puts [format "clock eco: ll_phase register %.1f um from its port" $port_distance]
 }
 
-# A tie cell whose output reaches more than one pin is split, one tie cell a pin beside it: a single tie-high cell
-# drove 1,037 pins across the core (the deskew RAMs' write masks and the reset synchronizers' set and data pins)
-# with a 48.8 ns slew.
+# A tie net whose pins lie apart is split by group (ties.tcl): a single tie-high cell drove 1,037 pins across the
+# core (the deskew RAMs' write masks and the reset synchronizers' set and data pins) with a 48.8 ns slew, and one
+# tie cell a pin crowded the RAM row's pin channels.
 set block [ord::get_db_block]
-set shared_ties 0
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
-            incr shared_ties
-        }
-    }
-}
+set shared_ties [llength [tie_nets_to_split 16 20]]
 
 # A clean database is passed on as it was read. A repaired one keeps its new nets unrouted for the incremental
 # route after the last session.
@@ -91,14 +84,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 remove_fillers
 global_route -start_incremental
-if {$shared_ties > 0} {
-    foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-        lassign [split $port /] cell pin
-        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-        repair_tie_fanout -separation 1 $library/$cell/$pin
-    }
-    puts "eco: $shared_ties shared tie cells split"
-}
+if {$shared_ties > 0} { split_tie_nets 16 20 }
 
 if {$clock_session} {
     if {$port_distance >= 40} { clock_eco_port_flop {u_clock_root.ll_phase$_DFF_P_} ll_phase }
@@ -112,14 +98,35 @@ if {$clock_session} {
     dict for {port value} $held_values {
         if {$mode ne "scan_shift" || $port ne "ctl_rate_f16"} { unset_case_analysis [get_ports $port] }
     }
-    repair_design -slew_margin 5 -cap_margin 5
+    # A held port's own net is not repaired by repair_design (scan_mode reached the two clock gates' test enables
+    # and the four partitions across 422 um unbuffered, 1.93 ns of slew in top-I), so a port net with more than one
+    # load gets a buffer beside the port first, and the repair then works on the buffer's net.
+    foreach port {scan_mode ctl_rate_f16} {
+        set loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+        if {[llength $loads] < 2} continue
+        set box [[$block findBTerm $port] getBBox]
+        set core [$block getCoreArea]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $port -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name portbuf_$port -net_name portbuf_${port}_net
+        puts "eco: $port buffered beside its port for [llength $loads] loads"
+    }
+    # Margins of 20%, and wires of at most 150 um: the routed top read 230 slew misses after top-I's full route,
+    # most of them on the repair's own BUFx2 repeaters and on partition outputs across 200 to 290 um, whose wires
+    # the sessions had timed without their final detours.
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
     dict for {port value} $held_values {
         if {$mode ne "scan_shift" || $port ne "ctl_rate_f16"} { set_case_analysis $value [get_ports $port] }
     }
-    if {$setup < 0} { repair_timing -setup -setup_margin 5 }
-    if {$hold < 0} {
+    # Setup margin 20 ps at the slow corner and hold margin 12 ps at the fast one: top-I, repaired to +5.9 ps of setup
+    # on the sessions' parasitics, read -303.1 ps in f32 SS and -6.0 ps of hold at FF after its route.
+    if {$setup < 20} { repair_timing -setup -setup_margin 20 }
+    if {$hold < 12} {
         unset_dont_use [get_lib_cells HB*]
-        repair_timing -hold -hold_margin 5
+        repair_timing -hold -hold_margin 12
         kit_dont_use
     }
 }

@@ -3,28 +3,52 @@ source flow/common/kit.tcl
 read_db $::env(TOP_INPUT)
 read_kit_liberty
 
-# The repair sessions leave their new and touched nets unrouted, with guides from their incremental global route,
-# and every other wire as routed, since they read parasitics extracted in a session apart. The router finishes the
-# unrouted nets and the markers around them. Should it stop on a net it can't finish, every wire is destroyed and
-# the block routed again on the kept guides (top-H: 77 minutes, 31 markers left after six passes).
+# The repair sessions leave their new and touched nets unrouted, with guides from their incremental global route.
+# top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
+# touched (DRT-1231), then routed every net again; top-H's full route on the kept guides ended at 31 markers after
+# six passes. So every signal wire is destroyed and the block routed on the kept guides, with passes enough to
+# converge; a second, incremental call then works on what is left, and its result is kept only if it finishes.
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
-puts "eco route: $unrouted nets to route"
+puts "eco route: $unrouted nets without wires"
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+proc drc_markers {report} {
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $file
+    return $count
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report build/deskew_station/reports/5_eco_route_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]} {
-    puts "eco route: incremental route stopped ($message), routing every net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
-}
+detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+set markers [drc_markers $drc_report]
+puts "eco route: full route ended at $markers markers"
 check_antennas
-
 write_db $::env(TOP_OUTPUT)
+
+if {$markers > 0} {
+    set again build/deskew_station/reports/5_eco_route_again_drc.rpt
+    if {[catch {detailed_route -output_drc $again -droute_end_iter 10 -verbose 1} message]} {
+        puts "eco route: second call stopped ($message); the full route's result is kept"
+        exit
+    }
+    set left [drc_markers $again]
+    puts "eco route: second call ended at $left markers"
+    if {$left < $markers} {
+        file copy -force $again $drc_report
+        check_antennas
+        write_db $::env(TOP_OUTPUT)
+    }
+}

@@ -95,13 +95,11 @@ scan_stitch $chains $own_inputs $own_outputs {core_rst_n apb_presetn ctl_rate_f1
     build/deskew_station/reports/scan_chains.txt
 write_db build/deskew_station/4_1_gpl.odb
 
-# one tie cell a pin, beside it: synthesis leaves one tie-high cell for every constant one, which reached the deskew
-# RAMs' write masks and the reset synchronizers across the core
-foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-    lassign [split $port /] cell pin
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 1 $library/$cell/$pin
-}
+# tie cells by group of loads, beside them (ties.tcl): synthesis leaves one tie-high cell for every constant one,
+# which reached the deskew RAMs' write masks and the reset synchronizers across the core
+source flow/deskew_station/ties.tcl
+split_tie_nets 16 20
+global_connect
 
 # electrical repair, legalization, setup repair
 # The scan enable is held by case analysis in every mode, so repair_design would leave its loads on the port

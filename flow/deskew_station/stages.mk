@@ -50,7 +50,7 @@ top-floorplan: top-synth octet-views
 top-place: top-floorplan
 	@$(TOP_STAGE) 4_place $(TOP_BUILD)/logs/4_place.log \
 	  "$(TOP_BUILD)/4_place.odb" \
-	  "$(TOP_BUILD)/3_pdn.odb flow/deskew_station/place.tcl flow/common/scan.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_OCTET_LIB)" \
+	  "$(TOP_BUILD)/3_pdn.odb flow/deskew_station/place.tcl flow/deskew_station/ties.tcl flow/common/scan.tcl $(TOP_COMMON) $(TOP_SDC) $(LANE_OCTET_LIB)" \
 	  $(TOP_OPENROAD) flow/deskew_station/place.tcl
 	@$(call top_reports,4_place,SS)
 	@$(TOP_STAGE) 4_congestion $(TOP_BUILD)/logs/4_congestion.log \
@@ -113,7 +113,7 @@ top-eco: top-route
 	    "$$input flow/deskew_station/extract.tcl $(TOP_COMMON)" \
 	    env TOP_INPUT=$$input TOP_SPEF=$$spef $(TOP_OPENROAD) flow/deskew_station/extract.tcl || exit 1; \
 	  $(TOP_STAGE) 5_eco_$$session $(TOP_BUILD)/logs/5_eco_$$session.log "$$output" \
-	    "$$input $$spef flow/deskew_station/eco.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	    "$$input $$spef flow/deskew_station/eco.tcl flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
 	    $(TOP_OPENROAD) flow/deskew_station/eco.tcl || exit 1; \
 	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_eco_$$session.log; \
