@@ -7,7 +7,9 @@ read_kit_liberty
 # top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
 # touched (DRT-1231), then routed every net again; top-H's full route on the kept guides ended at 31 markers after
 # six passes. So every signal wire is destroyed and the block routed on the kept guides, with passes enough to
-# converge; a second, incremental call then works on what is left, and its result is kept only if it finishes.
+# converge (top-J: 2 markers after 20 passes in 80 minutes). A second, incremental call on what was left spent its
+# first pass on the whole die again (11 minutes, 4 markers) and was dropped; markers against a macro go to the spot
+# stage (spot.tcl) instead.
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
@@ -37,18 +39,3 @@ set markers [drc_markers $drc_report]
 puts "eco route: full route ended at $markers markers"
 check_antennas
 write_db $::env(TOP_OUTPUT)
-
-if {$markers > 0} {
-    set again build/deskew_station/reports/5_eco_route_again_drc.rpt
-    if {[catch {detailed_route -output_drc $again -droute_end_iter 10 -verbose 1} message]} {
-        puts "eco route: second call stopped ($message); the full route's result is kept"
-        exit
-    }
-    set left [drc_markers $again]
-    puts "eco route: second call ended at $left markers"
-    if {$left < $markers} {
-        file copy -force $again $drc_report
-        check_antennas
-        write_db $::env(TOP_OUTPUT)
-    }
-}

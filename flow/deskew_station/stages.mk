@@ -58,7 +58,7 @@ top-place: top-floorplan
 	  "$(TOP_BUILD)/4_place.odb flow/deskew_station/congestion.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/congestion.tcl
 
-.PHONY: top-cts top-route top-final top-eco
+.PHONY: top-cts top-route top-final top-eco top-spot
 
 top-cts: top-place
 	@$(TOP_STAGE) 5_cts $(TOP_BUILD)/logs/5_cts.log \
@@ -127,10 +127,19 @@ top-eco: top-route
 	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_eco.odb $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
 	fi
 
-top-final: top-eco
+# router markers that a net leaves against a macro: the cell at the net's far end moves beside the partition pin and
+# its nets are routed again incrementally (spot.tcl); a route without such markers passes on unchanged
+top-spot: top-eco
+	@$(TOP_STAGE) 5_spot $(TOP_BUILD)/logs/5_spot.log "$(TOP_BUILD)/5_spot.odb" \
+	  "$(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/5_eco_route_drc.rpt flow/deskew_station/spot.tcl $(TOP_COMMON)" \
+	  env TOP_INPUT=$(TOP_BUILD)/5_eco.odb TOP_DRC=$(TOP_BUILD)/reports/5_eco_route_drc.rpt \
+	    TOP_OUTPUT=$(TOP_BUILD)/5_spot.odb $(TOP_ROUTER) flow/deskew_station/spot.tcl
+	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
+
+top-final: top-spot
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def" \
-	  "$(TOP_BUILD)/5_eco.odb flow/deskew_station/final.tcl flow/deskew_station/mesh.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/5_spot.odb flow/deskew_station/final.tcl flow/deskew_station/mesh.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/final.tcl
 	@$(TOP_STAGE) 6_gds $(TOP_BUILD)/logs/6_gds.log \
 	  "$(TOP_BUILD)/6_final.gds" \

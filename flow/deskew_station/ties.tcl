@@ -87,9 +87,10 @@ proc split_tie_nets {max_loads grid} {
                 lassign [lindex [lsort -integer -index 0 $sides] 0] distance cx cy
             }
             set n 0
-            while {[$block findInst "tie_split_$n"] ne "NULL" || [$block findNet "tie_split_$n"] ne "NULL"} { incr n }
+            while {[$block findInst "tie_split_$n"] ne "NULL" || [$block findNet "tie_split_${n}_net"] ne "NULL"} { incr n }
             set new_tie [odb::dbInst_create $block $master "tie_split_$n"]
-            set new_net [odb::dbNet_create $block "tie_split_$n"]
+            # a net named like an instance breaks the Verilog netlist
+            set new_net [odb::dbNet_create $block "tie_split_${n}_net"]
             $new_tie setLocation [expr {int($cx)}] [expr {int($cy)}]
             $new_tie setPlacementStatus PLACED
             [$new_tie findITerm $pin] connect $new_net
