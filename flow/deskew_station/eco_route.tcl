@@ -7,7 +7,7 @@ read_kit_liberty
 # top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
 # touched (DRT-1231), then routed every net again; top-H's full route on the kept guides ended at 31 markers after
 # six passes. So every signal wire is destroyed and the block routed on the kept guides, with passes enough to
-# converge (top-J: 2 markers after 20 passes in 80 minutes). A second, incremental call on what was left spent its
+# converge (top-J: 2 markers after 19 passes in 80 minutes). A second, incremental call on what was left spent its
 # first pass on the whole die again (11 minutes, 4 markers) and was dropped; markers against a macro go to the spot
 # stage (spot.tcl) instead.
 set block [ord::get_db_block]
