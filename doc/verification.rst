@@ -140,22 +140,22 @@ cases passed on the partition's final layout.
 Check                Target                               Bad input in the self-test             Last result
 ==================== ==================================== ====================================== ================================
 ``slvt-share``       SLVT at most 25% of the cells        partition netlist with every cell      PASS, 7.3% in the partition and
-                                                          swapped to SLVT (100.0%), and the      3.3% at the top
+                                                          swapped to SLVT (100.0%), and the      3.8% at the top
                                                           partition database cut to a third
                                                           (cannot run)
-``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 713.6 ps in f32 and
-                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,269.0 ps in f16, skew 193.4 ps;
+``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 707.9 ps in f32 and
+                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,264.1 ps in f16, skew 196.7 ps;
                      pclk insertion from the partition    larger (pclk insertion 410.7 ps, skew  pclk 212.4 ps, skew 40.1 ps
                      pin 350 ps, skew 80 ps               125.4 ps)
-``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -303.1 ps (f32 SS),
-                     across both levels, in every mode    -1,354.8 ps)                           hold -6.0 ps (f32 and f16 FF)
+``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -1,685.3 ps (f32 SS),
+                     across both levels, in every mode    -1,354.8 ps)                           hold -32.0 ps (scan_shift FF)
                      and corner
 ``utilization``      floorplan within 5 points of 58% in  partition floorplan with every second  FAIL, partition 58.0%, top 24.7%
                      the partition and 52% at the top     cell removed (29.0%)                   (-27.3 points)
 ``latency``          at most 24 core cycles from the PIPE passing bench report of the current    PASS, 14.87 cycles
                      pins to ``ll_``                      sources at 26.5 cycles
-``idle-power``       idle standard-cell power at most 15% power reports whose idle window is     PASS, 4.0% for the station
-                     of full load, from the same workload 35.0% of full load                     (5.733 mW against 144 mW)
+``idle-power``       idle standard-cell power at most 15% power reports whose idle window is     PASS, 3.9% for the station
+                     of full load, from the same workload 35.0% of full load                     (5.733 mW against 145.6 mW)
 ``scan-shift-sim``   every chain shifts without a         one flop's scan input tied low (2      PASS, 24 partition chains and
                      mismatch                             tracing problems), and another run     140 flat top chains
                                                           with its scan enable held low (109
@@ -167,7 +167,8 @@ Check                Target                               Bad input in the self-
 ==================== ==================================== ====================================== ================================
 
 The last results are of the partition's final layout (octet-09, ``lane_octet`` ``6_final.odb``) and of the routed
-top, top-I (``deskew_station`` ``6_final.odb``), each with its sign-off extraction, for slvt-share, clock-insertion, flat-timing, idle-power and scan-shift-sim.
-latency, reset-xcheck and utilization read the bench reports, the RTL and the floorplans, which top-I did not
+top, top-J (``deskew_station`` ``6_final.odb``, runs/deskew_station_top_j.rst), each with its sign-off extraction, for
+slvt-share, clock-insertion, flat-timing, idle-power and scan-shift-sim.
+latency, reset-xcheck and utilization read the bench reports, the RTL and the floorplans, which top-J did not
 change, and were not run again; clock-slew last ran on top-H. The top's utilization miss
 follows from the datapath band over the RAM row, whose height the floorplan section of the specification derives.

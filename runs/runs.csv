@@ -34,3 +34,5 @@ top-H,deskew_station,detailed route,,,,,,31,,,,ECO of top-G: straps trimmed at t
 top-H,deskew_station,sign-off (timing, electrical, power, drop),all,-0.572,,0.002,,31,,,,PARTIAL on a database without its placement check; hold met everywhere; ir 5.08%/5.53%; 254 slew misses,runs/deskew_station_eco.rst
 top-I,deskew_station,detailed route,,,,,,2606,,,,ECO of top-G with the root-ready crossing bounded in f16, tie cells split, held ports repaired and a clock session at TT; incremental route stopped on DRT-1231 and the full route stopped at 2606 router markers,runs/deskew_station_top_i.rst
 top-I,deskew_station,sign-off,all,-0.303,-48.430,-0.006,,19,70815,9697.6,,SIGNOFF FAIL with 21 checks passing; clocks and levels pass; 19 routing items and 8 shorts at one spot; ir 5.08%/5.53%; 230 slew misses,runs/deskew_station_top_i.rst
+top-J,deskew_station,detailed route,,,,,,2,,,,ECO of top-G with tie cells by group (74) and held ports buffered; full route on the kept guides in 19 passes; spot stage then 0 markers,runs/deskew_station_top_j.rst
+top-J,deskew_station,sign-off,all,-1.685,-701.0,-0.055,,0,71236,9780.5,,SIGNOFF OPEN with 26 checks passing; routing and lvs and drc pass; setup and slew worse on the repair's weak repeaters; ir 5.11%/5.56%,runs/deskew_station_top_j.rst
