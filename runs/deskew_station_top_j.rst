@@ -135,7 +135,10 @@ Against top-I:
 
 What the next ECO should change, from these reports: give the repair sessions placement or global-route estimates
 for the nets that have no wires (``estimate_parasitics`` before ``repair_design``), so that repeaters are sized for
-their wires, and drop the wire limit until then; and look at why ``place9657``'s net was routed to 138 fF.
+their wires, and drop the wire limit until then; and look at why ``place9657``'s net was routed to 138 fF: sign-off's SS extraction gives it 129 fF of wire and
+15.3 kOhm of summed segment resistance for 101 um of pin spread, that is several hundred um of route, so the router
+took it a long way round in the congested middle of the top region; its seven loads are the repair's own buffers of
+``BUFx2`` to ``BUFx12f``.
 
 Own checks on top-J
 -------------------
