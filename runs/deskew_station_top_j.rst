@@ -152,3 +152,15 @@ On the same database and the sign-off run's extraction (``CHECK_OUT=build/checks
 - ``make idle-power``: PASS, 3.9%: the station idles at 5.733 mW against 145.6 mW at full load.
 - ``make scan-shift-sim``: PASS, 164 chains with no mismatched bit.
 - ``make slvt-share``: PASS, 7.3% in the partition and 3.8% at the top.
+
+Trial: the f32 SS session with estimates
+----------------------------------------
+
+One trial, not in the flow and not routed: the f32 SS session of commit 0497b85 on the same input (top-J's f32 TT
+output and its extraction), with ``estimate_parasitics -placement`` before ``repair_design`` and without the wire
+limit, written to a scratch database. The warning EST-0027 is gone, and ``repair_design`` found 53 slew and 1
+capacitance violations instead of 646 and 4 (and 35 long wires), inserting 951 buffers in 52 nets instead of 1,502
+in 632; the session added 992 cells in all instead of 1,617. The placement estimates replace the extracted
+parasitics for every net, and they are optimistic here: after the repair the session read +14.7 ps of setup, where
+the extraction had read -95.3 ps before it. Global-route estimates, or estimates for the new nets alone, are the
+next things to try; neither was run.
