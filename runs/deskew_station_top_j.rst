@@ -161,6 +161,6 @@ output and its extraction), with ``estimate_parasitics -placement`` before ``rep
 limit, written to a scratch database. The warning EST-0027 is gone, and ``repair_design`` found 53 slew and 1
 capacitance violations instead of 646 and 4 (and 35 long wires), inserting 951 buffers in 52 nets instead of 1,502
 in 632; the session added 992 cells in all instead of 1,617. The placement estimates replace the extracted
-parasitics for every net, and they are optimistic here: after the repair the session read +14.7 ps of setup, where
-the extraction had read -95.3 ps before it. Global-route estimates, or estimates for the new nets alone, are the
+parasitics for every net: after ``repair_design`` the session read +14.7 ps of setup on them, where the extraction had
+read -95.3 ps before any repair; how much of that is the repair and how much the estimates was not separated. Global-route estimates, or estimates for the new nets alone, are the
 next things to try; neither was run.
