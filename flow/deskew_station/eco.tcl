@@ -18,8 +18,13 @@ kit_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # wires as the previous session left them, extracted in a session of its own (extract.tcl); nets that an earlier
-# session touched have no wires yet and are timed without them
+# session touched have no wires yet
 read_spef $::env(TOP_SPEF)
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} { incr unwired }
+}
+puts "eco: $unwired signal nets without wires"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -91,6 +96,13 @@ if {$clock_session} {
     clock_eco_repair 52
     clock_eco_report after 60
 } else {
+    # Placement estimates, then the extraction again over them: the repair then times each net that it makes or
+    # changes on its Steiner tree, and every routed net as extracted. With the extraction alone the repair sized its
+    # repeaters on wire-load models (EST-0027), and top-J's f32 SS session added 1,502 buffers that sign-off then read
+    # with 942 slew misses. The estimate comes after the fillers' removal and the tie split, whose edits the
+    # estimator would otherwise find pending (EST-0104).
+    estimate_parasitics -placement
+    read_spef $::env(TOP_SPEF)
     # The held ports are constant in every mode, so repair_design would leave their loads on the port. They are
     # released for the repair and held again after it, at the values of this mode's constraints.
     set held_values [dict create scan_en [expr {$mode eq "scan_shift"}] scan_mode [expr {$mode eq "scan_shift"}] \
@@ -114,10 +126,9 @@ if {$clock_session} {
             -buffer_name portbuf_$port -net_name portbuf_${port}_net
         puts "eco: $port buffered beside its port for [llength $loads] loads"
     }
-    # Margins of 20%, and wires of at most 150 um: the routed top read 230 slew misses after top-I's full route,
-    # most of them on the repair's own BUFx2 repeaters and on partition outputs across 200 to 290 um, whose wires
-    # the sessions had timed without their final detours.
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+    # Margins of 20% for the detours that the route adds to the estimates. top-J's wire limit of 150 um is gone: on
+    # wire-load models it placed BUFx2 repeaters about 78 um from their loads that missed slew once routed.
+    repair_design -slew_margin 20 -cap_margin 20
     dict for {port value} $held_values {
         if {$mode ne "scan_shift" || $port ne "ctl_rate_f16"} { set_case_analysis $value [get_ports $port] }
     }

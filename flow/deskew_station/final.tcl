@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/deskew_station/mesh.tcl
 
-read_db build/deskew_station/5_spot.odb
+read_db build/deskew_station/5_fix.odb
 add_mesh_straps
 
 # every row filled, taps kept; no decaps, whose metal can break spacing to the routed wires

@@ -22,8 +22,9 @@ if {[string match 6_* $stage]} {
 # timing of one mode at one corner; ideal clocks before the tree
 set report build/deskew_station/reports/${stage}_${mode}_$corner.txt
 set file [open $report w]
-puts $file [format "%s %s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $stage $mode $corner \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $file [format "%s %s %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps, %d slew and %d capacitance violations" \
+    $stage $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $file
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} >> $report

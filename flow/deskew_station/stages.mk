@@ -58,7 +58,7 @@ top-place: top-floorplan
 	  "$(TOP_BUILD)/4_place.odb flow/deskew_station/congestion.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/congestion.tcl
 
-.PHONY: top-cts top-route top-final top-eco top-spot
+.PHONY: top-cts top-route top-final top-eco top-spot top-fix
 
 top-cts: top-place
 	@$(TOP_STAGE) 5_cts $(TOP_BUILD)/logs/5_cts.log \
@@ -136,10 +136,23 @@ top-spot: top-eco
 	    TOP_OUTPUT=$(TOP_BUILD)/5_spot.odb $(TOP_ROUTER) flow/deskew_station/spot.tcl
 	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
 
-top-final: top-spot
+# a last repair of slew, capacitance and setup on the routed top in f32 at the slow corner, with its own incremental
+# route (fix.tcl), on parasitics extracted in a session apart; a clean database passes on unchanged
+top-fix: top-spot
+	@$(TOP_STAGE) 5_extract_fix $(TOP_BUILD)/logs/5_extract_fix.log "$(TOP_BUILD)/reports/5_fix_before.spef" \
+	  "$(TOP_BUILD)/5_spot.odb flow/deskew_station/extract.tcl $(TOP_COMMON)" \
+	  env TOP_INPUT=$(TOP_BUILD)/5_spot.odb TOP_SPEF=$(TOP_BUILD)/reports/5_fix_before.spef \
+	    $(TOP_OPENROAD) flow/deskew_station/extract.tcl
+	@$(TOP_STAGE) 5_fix $(TOP_BUILD)/logs/5_fix.log "$(TOP_BUILD)/5_fix.odb" \
+	  "$(TOP_BUILD)/5_spot.odb $(TOP_BUILD)/reports/5_fix_before.spef flow/deskew_station/fix.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	  env TOP_INPUT=$(TOP_BUILD)/5_spot.odb TOP_SPEF=$(TOP_BUILD)/reports/5_fix_before.spef \
+	    TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb $(TOP_ROUTER) flow/deskew_station/fix.tcl
+	@grep '^fix' $(TOP_BUILD)/logs/5_fix.log
+
+top-final: top-fix
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
 	  "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def" \
-	  "$(TOP_BUILD)/5_spot.odb flow/deskew_station/final.tcl flow/deskew_station/mesh.tcl $(TOP_COMMON)" \
+	  "$(TOP_BUILD)/5_fix.odb flow/deskew_station/final.tcl flow/deskew_station/mesh.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/final.tcl
 	@$(TOP_STAGE) 6_gds $(TOP_BUILD)/logs/6_gds.log \
 	  "$(TOP_BUILD)/6_final.gds" \
