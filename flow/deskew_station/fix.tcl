@@ -94,6 +94,8 @@ while {[gets $file line] >= 0} {
 close $file
 puts "fix: route ended at $markers markers"
 if {$markers > 0} {
+    # kept apart for a look at the markers, never passed on
+    write_db build/deskew_station/5_fix_markers.odb
     puts "fix: the route left markers; the input passes on unchanged"
     file copy -force $::env(TOP_INPUT) $::env(TOP_OUTPUT)
     exit
