@@ -43,3 +43,40 @@ since they touch no signal layer, and the feed points follow the pad of trial 2 
 straps of trial 3 need a new route, so they are in the grid stage for the next build of the top from its grid.
 With the measures of trial 3 the top still misses 2.0%. The RAM row needs a denser M6 and M7 over the RAMs, which
 has not been tried.
+
+RAM power and the grid over the RAMs and partitions (top-J)
+-----------------------------------------------------------
+
+The requirements take 3 mW for each 64x64 RAM and 1.5 mW for each 32x46 RAM in the drop analysis. sign-off adds
+its ``macro_mw`` figures to the power that a RAM's Liberty view gives on the workload, and that view gives 3.385 to
+3.415 mW for a deskew RAM and 5.511 mW for a context RAM (top-J's power report). With the figures themselves as
+adders, as up to top-J, the analysis took each deskew RAM at 6.4 mW and each context RAM at 7.0 mW, 65 mW more than
+the requirements over the 18 RAMs. The adders are now the requirements' figures less the views' power (-0.40 and
+-4.01 mW, signoff/deskew_station.toml).
+
+The trials below ran on top-J's final database in scratch sessions of OpenROAD's ``analyze_power_grid``, with sign-off's
+layer resistances, the instance powers of top-J's sign-off power report, each partition at 13.4 mW, and the feed
+points of ``bump_sources.py`` as 1.6 um squares on M9. Grid changes were made with ``pdngen`` on a copy, over the
+routed wires, so they show the drop only: the M6 and M7 straps would need a new route. Trial 4 reads 4.95% where
+sign-off read 5.11% for the same layout.
+
+=============================================================================== ========= ========= ===========
+Trial                                                                           VDD       VSS       Worst place
+=============================================================================== ========= ========= ===========
+4: top-J as routed, RAMs at 6.4 and 7.0 mW                                      4.95%               RAM row
+5: trial 4 with M6 at 4.32 um and M7 at 5.4 um over each RAM                    4.14%               RAM row
+6: top-J as routed, RAMs at 3.0 and 1.5 mW                                      2.56%     3.29%     partitions' pins
+7: trial 6 with M6 straps in between over the partitions                        2.48%
+8: trial 7 with M7 straps in between over the partitions                        2.45%
+9: trials 5 and 8 together, RAMs at 3.0 and 1.5 mW                              1.78%     2.37%     partitions' pins (VSS)
+=============================================================================== ========= ========= ===========
+
+With the requirements' RAM power the drop falls by about half, and the worst place moves from the RAM row to the
+partitions' supply pins, which the top reaches through its M6 straps; on VSS, whose bumps in the partitions' row stand
+at four places against VDD's six, the drop is worse. A fourth set of M8 and M9 straps at 10.8 um was tried on trial 8
+and ``pdngen`` placed none beside the two sets that stand there.
+
+Outcome: the grid stage (``flow/deskew_station/pdn.tcl``) now has the M6 straps in between over the whole core and
+M6 and M7 at half pitch over each RAM, which together with the denser M7 already there stand for trial 9. They need
+a top built again from its grid stage, which has not run. Trial 9 still misses 2.0% on VSS (2.37%): the next place
+to look is the partitions' supply pins under the VSS bumps.

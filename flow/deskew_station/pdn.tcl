@@ -15,20 +15,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
 
-# Over the partitions M6 is the top's only horizontal layer, and the partitions spread their current on their
-# own M5 stripes, so the straps there stand at twice the pitch. The top region gets the straps in between.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set octet_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane_octet"} { set octet_top [expr {max($octet_top, [[$inst getBBox] yMax])}] }
-}
-set strap [expr {int(ceil((double($octet_top - [$core yMin]) / $dbu - 1.5) / 4.32))}]
-if {$strap % 2 == 0} { incr strap }
-set offset [expr {1.5 + 4.32 * $strap}]
-set count [expr {int((double([$core dy]) / $dbu - $offset) / 8.64) + 1}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $offset -number_of_straps $count
+# M6 straps in between over the whole core, over the partitions too: with the RAMs at the requirements' 3 and
+# 1.5 mW, the drop at the partitions' supply pins set the top's worst figure on VSS (3.29% in a scratch analysis of
+# top-J, runs/deskew_station_ir.rst), and over the partitions the straps had stood at twice the pitch. M6 is the top's
+# only horizontal layer over the partitions, so this takes 16% of its tracks there instead of 8%.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 5.82
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
@@ -49,8 +40,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name rams -macro -cells {fakeregfile_64x64 fakeregfile_32x46} -voltage_domains CORE \
     -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+# M6 and M7 at half the core grid's pitch over each RAM, which carry a RAM's current from its M5 straps up to the mesh
+# over a shorter path (in the same analysis, with the partitions' straps above: 3.29% to 2.37% on VSS, 2.56% to
+# 1.78% on VDD)
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M7 M8}
 
 # partitions: their M5 supply pins take the M6 straps that cross them
 define_pdn_grid -name octets -macro -cells lane_octet -voltage_domains CORE
