@@ -13,8 +13,13 @@ if {$stage ne "4_place"} { set_propagated_clock [all_clocks] }
 kit_parasitics
 set_wire_rc -clock -layer M5
 if {[string match 6_* $stage]} {
+    # the extraction annotates the timing only once written and read back
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef build/deskew_station/reports/${stage}_${mode}_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }
