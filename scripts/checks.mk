@@ -11,6 +11,7 @@ TOP_FLOORPLAN_ODB ?= build/deskew_station/2_floorplan.odb
 OCTET_SIGNOFF ?= build/signoff/lane_octet
 TOP_SIGNOFF ?= build/signoff/deskew_station
 CHECK_LEVELS = --top deskew_station $(TOP_ODB) $(TOP_SIGNOFF) --partition lane_octet $(OCTET_ODB) $(OCTET_SIGNOFF)
+TOP_POWER ?= $(TOP_SIGNOFF)/power/instances.tsv
 
 # the newest of these sign-off reports that ran the bench on the current sources gives the latency
 BENCH_REPORTS ?= build/signoff*/report.json build/signoff*/*/report.json
@@ -19,7 +20,8 @@ BENCH_REPORTS ?= build/signoff*/report.json build/signoff*/*/report.json
 IDLE_POWER_OUT ?= $(CHECK_OUT)/idle_power
 POWER_RUNS = lane_octet:full_load lane_octet:idle deskew_station:full_load deskew_station:idle
 
-OWN_CHECKS := slvt-share clock-insertion flat-timing utilization latency idle-power scan-shift-sim reset-xcheck clock-slew
+OWN_CHECKS := slvt-share clock-insertion flat-timing utilization latency idle-power scan-shift-sim reset-xcheck clock-slew \
+	ram-drop
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -76,6 +78,10 @@ reset-xcheck:
 
 clock-slew:
 	$(CHECK_RUN) scripts/clock_slew.py $(CHECK_LEVELS) --jobs $(CHECK_JOBS)
+
+# the top's drop with the RAMs at the requirements' figures, which sign-off cannot take (signoff/pending)
+ram-drop:
+	$(CHECK_RUN) scripts/ram_drop.py --odb $(TOP_ODB) --powers $(TOP_POWER) --partition-report $(OCTET_SIGNOFF)/report.json
 
 # Each check is run on an input that must fail it, made from the partition's sign-off run and the cases in
 # tests/cases/own_checks. A case passes when the check fails and its log shows the expected reason.
@@ -161,3 +167,9 @@ selftest-clock-slew:
 	expect clock_slew_limit clock_slew "^CHECK clock_slew FAIL [0-9.]+ps 10ps$$" \
 	  $(SELFTEST_RUN) scripts/clock_slew.py --top lane_octet $(OCTET_ODB) $(OCTET_SIGNOFF) \
 	  --constraints $(BAD)/constraints --jobs $(CHECK_JOBS)
+
+selftest-ram-drop:
+	@$(EXPECT_FAILURE); \
+	expect ram_drop_no_powers ram_drop "^ram_drop: cannot run: VDD: 0 cell powers" \
+	  $(SELFTEST_RUN) scripts/ram_drop.py --odb $(TOP_ODB) --powers $(SELFTEST_CASES)/ram_drop_no_powers.tsv \
+	  --partition-report $(OCTET_SIGNOFF)/report.json
