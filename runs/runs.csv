@@ -31,8 +31,10 @@ top-G,deskew_station,global route,f32,-0.032,-0.049,-0.041,0,,,,,no overflow; re
 top-G,deskew_station,sign-off,all,-0.109,,-0.200,0,161,68104,,,SIGNOFF FAIL; routed without ECO; unbuffered scan_en; ir 13.2%/19.3%; 161 markers at the partitions north pins,runs/deskew_station_route.rst
 octet-09,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS; ECO extracts in a session of its own and routes the 34 shift-hold buffers incrementally,runs/octet-09-shift-hold-flow.rst
 top-H,deskew_station,detailed route,,,,,,31,,,,ECO of top-G: straps trimmed at the partitions' north edge and four repair sessions; full route on the kept guides in six passes; no marker at the partitions' edge,runs/deskew_station_eco.rst
-top-H,deskew_station,sign-off (timing, electrical, power, drop),all,-0.572,,0.002,,31,,,,PARTIAL on a database without its placement check; hold met everywhere; ir 5.08%/5.53%; 254 slew misses,runs/deskew_station_eco.rst
-top-I,deskew_station,detailed route,,,,,,2606,,,,ECO of top-G with the root-ready crossing bounded in f16, tie cells split, held ports repaired and a clock session at TT; incremental route stopped on DRT-1231 and the full route stopped at 2606 router markers,runs/deskew_station_top_i.rst
+top-H,deskew_station,"sign-off (timing, electrical, power, drop)",all,-0.572,,0.002,,31,,,,PARTIAL on a database without its placement check; hold met everywhere; ir 5.08%/5.53%; 254 slew misses,runs/deskew_station_eco.rst
+top-I,deskew_station,detailed route,,,,,,2606,,,,"ECO of top-G with the root-ready crossing bounded in f16, tie cells split, held ports repaired and a clock session at TT; incremental route stopped on DRT-1231 and the full route stopped at 2606 router markers",runs/deskew_station_top_i.rst
 top-I,deskew_station,sign-off,all,-0.303,-48.430,-0.006,,19,70815,9697.6,,SIGNOFF FAIL with 21 checks passing; clocks and levels pass; 19 routing items and 8 shorts at one spot; ir 5.08%/5.53%; 230 slew misses,runs/deskew_station_top_i.rst
 top-J,deskew_station,detailed route,,,,,,2,,,,ECO of top-G with tie cells by group (74) and held ports buffered; full route on the kept guides in 19 passes; spot stage then 0 markers,runs/deskew_station_top_j.rst
 top-J,deskew_station,sign-off,all,-1.685,-701.0,-0.055,,0,71236,9780.5,,SIGNOFF OPEN with 26 checks passing; routing and lvs and drc pass; setup and slew worse on the repair's weak repeaters; ir 5.11%/5.56%,runs/deskew_station_top_j.rst
+top-K,deskew_station,detailed route,,,,,,0,,,,ECO of top-G with placement estimates for the repairs' new nets; full route on the kept guides in 10 passes; fix stage stopped on DRT-1231 and passed the route on,runs/deskew_station_top_k.rst
+top-K,deskew_station,sign-off,all,-1.008,-284.9,-0.324,,0,70966,9854.9,,SIGNOFF FAIL with 25 checks passing; routing and lvs and drc pass; power and ir stopped on negative RAM adders and were run again without them (ir 3.60%/3.92%); 578 slew misses on repair nets routed on detoured incremental guides,runs/deskew_station_top_k.rst
