@@ -31,7 +31,7 @@ R7           A framing error on lane 5 of a x4 port that is two  serious   A fla
              words ahead of lane 7. The RAM word has no room for           addressed with the RAM.
              a flag, so the byte enables mark the wrong word.
 R8           Top flops and partition pins balanced to one        serious   The top balances the partitions' flops (pin    flat skew measurement, f32 and f16
-             arrival. The partition's own insertion puts lane              arrival plus the model's insertion) with its   (top-J: 190 ps in f32, misses 100)
+             arrival. The partition's own insertion puts lane              arrival plus the model's insertion) with its   (top-K: 189 ps in f32, misses 100)
              launch flops 210 to 250 ps after the top's capture.           own flops and RAMs.
 R9           An 8 um channel between a face-to-face RAM pair     serious   Pair channels of 14 um, a row of about 250 um. pair channels 46 to 50% filled
              must hold 384 scan flops, 256 muxes and hold cells,                                                          (runs, top floorplan)
@@ -40,14 +40,14 @@ R10          The cut at octet 2's west edge needs 2,560 wires    serious   Lanes
              against about 1,700 usable tracks.                            as 32-bit words, reversal folds into the       to 1,166; none in the routed top's
                                                                            transpose: about 1,100 wires remain.           global route (runs, top route)
 R11          RAMs clocked 50 ps early, 40 ps of partition        serious   RAMs clocked at the mean, input hold repaired  flat skew measurement with OCV
-             spread and 37 ps of derate on the unshared path               with delay cells, 100 ps shared as 40 inside   (top-J: 190 ps with derates, misses)
+             spread and 37 ps of derate on the unshared path               with delay cells, 100 ps shared as 40 inside   (top-K: 189 ps with derates, misses)
              make 107 ps of skew.                                          a partition, 20 of top balance, 40 of derate.
 r1           Divider and glitch-free mux registers on            minor     Left out of the chains with a listed reason,   scan shift simulation: 164 chains,
              core_pll_clk break a core chain in scan shift.                 and ``scan_mode`` forces the select.          no mismatch (routed layouts)
 r2           Reads and writes of a half on one parity meet on    minor     Writes on the opposite parity to reads.        bench ``test=workload``
              one address and cost a cycle.                                                                                (``latency_cycles``)
 r3           A 50 ps early RAM clock is 27 ps at FF, so input    minor     Covered by R11.                                fast-corner hold of RAM inputs
-             hold still fails.                                                                                            (top-J: met, +2.0 ps at FF)
+             hold still fails.                                                                                            (top-K: met, +3.8 ps at FF)
 r4           The top's registers alone are 94% of its planned    minor     Top area estimate raised, region about 44 um.  first synthesis of the top
              cell area.
 r5           RAMs 7 and 8 back to back leave no channel for the  minor     A gap at the row's centre, which now also      top floorplan picture
@@ -68,9 +68,9 @@ S4           The acquisition timer in the context RAM advances   serious   One t
              SKPs after a retrain.                                         flags and pending events directly.
 ============ =================================================== ========= ============================================== ===================================
 
-R8, R11 and r3 are covered by the project's own checks on the routed top, top-J (runs/deskew_station_top_j.rst):
+R8, R11 and r3 are covered by the project's own checks on the routed top, top-K (runs/deskew_station_top_k.rst):
 ``make clock-insertion`` reads core_clk flat from the root to every sink with the mode's derates, and ``make
 flat-timing`` reads hold at FF with both levels' netlists and parasitics. Clock insertion and skew miss: the fixes
-of R8 and R11 are in the plan and the flow, but the routed top does not yet meet them. The RAM inputs' hold of r3
-is met at FF in f32 and f16 (+2.0 ps at a deskew RAM's write address); flat timing still fails, on setup and on
-scan_shift hold at the APB inputs, which r3 does not cover.
+of R8 and R11 are in the plan and the flow, but the routed top does not yet meet them. Hold is met at FF in f32 and
+f16 in flat timing (+3.8 ps), which covers the RAM inputs of r3; flat timing still fails, on setup and on
+scan_shift hold at the APB registers, which r3 does not cover.

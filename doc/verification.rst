@@ -122,7 +122,8 @@ withholds words on every lane at once and does not share the weakness.
 Own checks
 ----------
 
-Nine scripts cover the targets of the requirements that ``signoff`` does not measure. ``make own-checks`` runs them
+Ten scripts cover the targets of the requirements that ``signoff`` does not measure, or, for ``ram-drop``, one that
+it cannot take as the requirements state it. ``make own-checks`` runs them
 on the final layouts, and ``OCTET_ODB``, ``TOP_ODB``, ``OCTET_SIGNOFF``, ``TOP_SIGNOFF`` and ``CHECK_OUT`` on make's
 command line point them at other layouts and another output folder. Each check prints one line
 ``CHECK name PASS|FAIL figure limit``, and a check that cannot run fails. Timing is read from sign-off's netlist and
@@ -134,21 +135,21 @@ without clock latency between pclk and core_clk), because the partition's SDC se
 ``make own-checks-selftest`` runs every check on an input that must fail it, and passes only if the check fails
 with the expected line. The inputs are made at run time by ``scripts/bad_inputs.py`` from the partition's sign-off
 run and from the cases in ``tests/cases/own_checks``. The self-test takes about 6 minutes at two threads, and its 11
-cases passed on the partition's final layout.
+cases passed on the partition's final layout; the case of ``ram-drop``, which needs the top, passed on top-K's.
 
 ==================== ==================================== ====================================== ================================
 Check                Target                               Bad input in the self-test             Last result
 ==================== ==================================== ====================================== ================================
 ``slvt-share``       SLVT at most 25% of the cells        partition netlist with every cell      PASS, 7.3% in the partition and
-                                                          swapped to SLVT (100.0%), and the      3.8% at the top
+                                                          swapped to SLVT (100.0%), and the      3.0% at the top
                                                           partition database cut to a third
                                                           (cannot run)
-``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 707.9 ps in f32 and
-                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,264.1 ps in f16, skew 196.7 ps;
+``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 707.3 ps in f32 and
+                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,271.1 ps in f16, skew 189.1 ps;
                      pclk insertion from the partition    larger (pclk insertion 410.7 ps, skew  pclk 212.4 ps, skew 40.1 ps
                      pin 350 ps, skew 80 ps               125.4 ps)
-``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -1,685.3 ps (f32 SS),
-                     across both levels, in every mode    -1,354.8 ps)                           hold -32.0 ps (scan_shift FF)
+``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -1,008.2 ps (f32 SS),
+                     across both levels, in every mode    -1,354.8 ps)                           hold -293.8 ps (scan_shift SS)
                      and corner
 ``utilization``      floorplan within 5 points of 58% in  partition floorplan with every second  FAIL, partition 58.0%, top 24.7%
                      the partition and 52% at the top     cell removed (29.0%)                   (-27.3 points)
@@ -164,11 +165,19 @@ Check                Target                               Bad input in the self-
                      reset                                ``segment_port`` unknown
 ``clock-slew``       clock-path slew within the SDC's     partition SDC with a 10 ps limit (39.5 PASS with nothing judged, since
                      ``set_max_transition -clock_path``   ps measured)                           no SDC sets a limit
+``ram-drop``         static drop at the top at most 2.0%  a power report without cells (cannot   FAIL, 2.56% on VDD and 3.29% on
+                     per rail with each RAM at the        run)                                   VSS, at the partitions' supply
+                     requirements' 3 or 1.5 mW                                                   pins
 ==================== ==================================== ====================================== ================================
 
 The last results are of the partition's final layout (octet-09, ``lane_octet`` ``6_final.odb``) and of the routed
-top, top-J (``deskew_station`` ``6_final.odb``, runs/deskew_station_top_j.rst), each with its sign-off extraction, for
-slvt-share, clock-insertion, flat-timing, idle-power and scan-shift-sim.
-latency, reset-xcheck and utilization read the bench reports, the RTL and the floorplans, which top-J did not
-change, and were not run again; clock-slew last ran on top-H. The top's utilization miss
+top, top-K (``deskew_station`` ``6_final.odb``, runs/deskew_station_top_k.rst), each with its sign-off extraction, for
+slvt-share, clock-insertion, flat-timing, scan-shift-sim and ram-drop (the last with the power report of top-K's
+power and drop run). idle-power is top-J's and was not run again on top-K; latency, reset-xcheck and utilization read
+the bench reports, the RTL and the floorplans, which top-J and top-K did not change, and were not run again;
+clock-slew last ran on top-H. ``ram-drop`` stands in for sign-off's drop check on one point only: sign-off adds its
+``macro_mw`` to a RAM's Liberty power and takes no adder below zero, so it cannot take the RAMs at the requirements'
+figures, which lie below that power. The check takes the cells' power from sign-off's power report, each partition at
+its own sign-off run's power, the feed points of ``bump_sources.py`` and the layers' resistance as sign-off's drop
+analysis sets it, and runs OpenROAD's ``analyze_power_grid`` on each rail. The top's utilization miss
 follows from the datapath band over the RAM row, whose height the floorplan section of the specification derives.

@@ -166,3 +166,23 @@ nearest to the requirements' 3 and 1.5 mW that sign-off takes:
 
 top-J read 5.11% and 5.56% with the RAMs at 6.4 and 7.0 mW. The worst place is now a context RAM, which the
 analysis takes at 5.51 mW against the requirements' 1.5 mW.
+
+The final stage's reports of top-K, made again with the extraction read back, agree with sign-off: setup -1,008.2 ps
+in f32 SS and -38.2 ps in f16 SS, hold -1.8 ps at FF in f32 and f16 and -336.5 ps in scan_shift SS (sign-off
+-323.9 ps), 578 slew misses at SS. The routed picture (doc/figures/deskew_station_routed.png) shows M7 wiring packed
+over the two middle partitions, where most of the detoured nets cross.
+
+Own checks on top-K
+-------------------
+
+On the same database and the sign-off run's extraction (``CHECK_OUT=build/checks_k``):
+
+- ``make flat-timing``: FAIL, setup -1,008.2 ps in f32 SS and -38.2 ps in f16 SS, as sign-off reads them; hold met in
+  f32 and f16 (+3.8 ps at FF), -293.8 ps in scan_shift SS.
+- ``make clock-insertion``: FAIL, core_clk 707.3 ps in f32 and 1,271.1 ps in f16, skew 189.1 and 187.7 ps; pclk
+  212.4 ps, skew 40.1 ps, from the partition pin.
+- ``make scan-shift-sim``: PASS, 164 chains with no mismatched bit.
+- ``make slvt-share``: PASS, 7.3% in the partition and 3.0% at the top.
+- ``make ram-drop`` (new, with ``TOP_POWER`` at the power report of the run above): FAIL, 2.56% on VDD and 3.29% on
+  VSS with the RAMs at 3 and 1.5 mW and each partition at 13.41 mW; its self-test case passed.
+- ``make idle-power`` was not run on top-K.
