@@ -51,8 +51,10 @@ The requirements take 3 mW for each 64x64 RAM and 1.5 mW for each 32x46 RAM in t
 its ``macro_mw`` figures to the power that a RAM's Liberty view gives on the workload, and that view gives 3.385 to
 3.415 mW for a deskew RAM and 5.511 mW for a context RAM (top-J's power report). With the figures themselves as
 adders, as up to top-J, the analysis took each deskew RAM at 6.4 mW and each context RAM at 7.0 mW, 65 mW more than
-the requirements over the 18 RAMs. The adders are now the requirements' figures less the views' power (-0.40 and
--4.01 mW, signoff/deskew_station.toml).
+the requirements over the 18 RAMs. Adders of the requirements' figures less the views' power (-0.40 and -4.01 mW)
+passed ``signoff validate`` but stopped the power and drop checks of top-K's run, since sign-off takes no adder below
+zero. The configuration now has no adder, so sign-off takes the RAMs at their Liberty power, and the own check
+``make ram-drop`` takes them at the requirements' figures (runs/deskew_station_top_k.rst).
 
 The trials below ran on top-J's final database in scratch sessions of OpenROAD's ``analyze_power_grid``, with sign-off's
 layer resistances, the instance powers of top-J's sign-off power report, each partition at 13.4 mW, and the feed
