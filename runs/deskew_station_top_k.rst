@@ -186,3 +186,19 @@ On the same database and the sign-off run's extraction (``CHECK_OUT=build/checks
 - ``make ram-drop`` (new, with ``TOP_POWER`` at the power report of the run above): FAIL, 2.56% on VDD and 3.29% on
   VSS with the RAMs at 3 and 1.5 mW and each partition at 13.41 mW; its self-test case passed.
 - ``make idle-power`` was not run on top-K.
+
+After top-K: the route with a fresh global route (top-L)
+--------------------------------------------------------
+
+The route script of commit 2bbc918 ran on the same repair sessions' output (``make top-eco -o top-route``): a fresh
+global route of every net, then the full detailed route, 10 passes in 4,795 s at 10 threads (peak 31.9 GB), ending
+at 0 markers:
+
+.. code-block:: text
+
+    41874 10879 8390 647 95 32 26 24 24 0
+
+Read in a scratch session on its extraction (``extract.tcl``), before the spot, fix and final stages and without
+fill or the M8 and M9 mesh: f32 SS setup -155.3 ps (TNS -4.5 ns), 215 slew misses and no capacitance miss, against
+top-K's -1,008.2 ps (TNS -284.9 ns), 578 and 8 on the same reading. The spot, fix and final stages and sign-off have
+not run on it.
