@@ -21,8 +21,9 @@ GDS. A complete `signoff run --record` of top-K (figures in commit f78a35e) ends
 passing: routing, LVS, DRC and clocks pass, slack and electrical stay open, and power and IR stopped on the drop
 analysis' RAM power, which signoff could not take below the RAMs' Liberty power; both ran again without it (below).
 top-K's setup and slew are better than top-J's and still far off: the nets that the repair sessions routed
-incrementally were routed on guides of six times their pin spread, and the route script now begins with a fresh
-global route, which has not yet been routed through. Top figures below come from the top-K run unless the row
+incrementally were routed on guides of six times their pin spread. The route script now begins with a fresh
+global route; its route (top-L) reads -155.3 ps and 215 slew misses in f32 SS on its extraction, before the later
+stages and sign-off, which have not run on it. Top figures below come from the top-K run unless the row
 says otherwise. The SRAMs have a typical-only timing view, so every timing figure that involves them is an
 estimate. RTL freeze is declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason
 from a report, a review or a failing test.
@@ -71,7 +72,8 @@ Open (each in signoff/pending with its figure):
   Both rows have one cause, read from top-K's reports (runs/deskew_station_top_k.rst): 309 nets that the ECO's
   repair sessions made or touched were routed on the guides of the sessions' incremental global routes, 6.3
   times their pin spread on average. The route script now begins with a fresh global route of every net, which
-  took those guides to 1.8 times in a trial; the route itself has not run through yet. A last repair on the
+  took those guides to 1.8 times; that route (top-L) ended at 0 markers and reads -155.3 ps and 215 slew misses in
+  f32 SS on its extraction, before the spot, fix and final stages and sign-off, which have not run on it. A last repair on the
   routed top (the fix stage) stopped in its incremental route on a pin without access point (DRT-1231) and
   passed the route on unchanged.
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
