@@ -17,7 +17,7 @@ Changes against top-J
   estimate has to follow the fillers' removal and the tie split: an estimate made before those edits stopped the
   clock session with EST-0104 (inconsistent parasitics state) at its first ``insert_buffer``.
 - No wire limit. The 150 um limit of top-J is gone; the 20% slew and capacitance margins stay.
-- Fix stage (fix.tcl, new). After the route and the spot stage, a session in f32 at SS reads the routed database's
+- Fix stage (fix.tcl, new; replaced after top-L by a second round of the repair sessions). After the route and the spot stage, a session in f32 at SS reads the routed database's
   extraction, repairs slew, capacitance and setup with the new nets on placement estimates, and routes what it
   touched incrementally. A clean database, a route with markers and a router that stops all pass the input on.
 

@@ -39,8 +39,10 @@ proc drc_markers {report} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_report_file build/deskew_station/reports/congestion_eco_route.rpt -congestion_iterations 50
-set drc_report build/deskew_station/reports/5_eco_route_drc.rpt
+# reports named after the output: 5_eco.odb gives 5_eco_route_drc.rpt, 5_fix.odb 5_fix_route_drc.rpt
+set stem [file rootname [file tail $::env(TOP_OUTPUT)]]
+global_route -congestion_report_file build/deskew_station/reports/congestion_${stem}_route.rpt -congestion_iterations 50
+set drc_report build/deskew_station/reports/${stem}_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [drc_markers $drc_report]
 puts "eco route: full route ended at $markers markers"

@@ -136,18 +136,32 @@ top-spot: top-eco
 	    TOP_OUTPUT=$(TOP_BUILD)/5_spot.odb $(TOP_ROUTER) flow/deskew_station/spot.tcl
 	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
 
-# a last repair of slew, capacitance and setup on the routed top in f32 at the slow corner, with its own incremental
-# route (fix.tcl), on parasitics extracted in a session apart; a clean database passes on unchanged
+# a second round of the same repair sessions on the routed top (after the route and the spot stage), with a fresh
+# route of the whole block if any session repaired: top-L, after one round and the fresh route, still read -155.3 ps
+# and 215 slew misses in f32 SS, and the single-session fix with an incremental route stopped on DRT-1231 in top-K;
+# a clean database passes on as it is
 top-fix: top-spot
-	@$(TOP_STAGE) 5_extract_fix $(TOP_BUILD)/logs/5_extract_fix.log "$(TOP_BUILD)/reports/5_fix_before.spef" \
-	  "$(TOP_BUILD)/5_spot.odb flow/deskew_station/extract.tcl $(TOP_COMMON)" \
-	  env TOP_INPUT=$(TOP_BUILD)/5_spot.odb TOP_SPEF=$(TOP_BUILD)/reports/5_fix_before.spef \
-	    $(TOP_OPENROAD) flow/deskew_station/extract.tcl
-	@$(TOP_STAGE) 5_fix $(TOP_BUILD)/logs/5_fix.log "$(TOP_BUILD)/5_fix.odb" \
-	  "$(TOP_BUILD)/5_spot.odb $(TOP_BUILD)/reports/5_fix_before.spef flow/deskew_station/fix.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
-	  env TOP_INPUT=$(TOP_BUILD)/5_spot.odb TOP_SPEF=$(TOP_BUILD)/reports/5_fix_before.spef \
-	    TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb $(TOP_ROUTER) flow/deskew_station/fix.tcl
-	@grep '^fix' $(TOP_BUILD)/logs/5_fix.log
+	@input=$(TOP_BUILD)/5_spot.odb; \
+	for session in $(TOP_ECO_SESSIONS); do \
+	  output=$(TOP_BUILD)/5_fix_$$session.odb; \
+	  spef=$(TOP_BUILD)/reports/5_fix_$${session}_before.spef; \
+	  $(TOP_STAGE) 5_fix_extract_$$session $(TOP_BUILD)/logs/5_fix_extract_$$session.log "$$spef" \
+	    "$$input flow/deskew_station/extract.tcl $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_SPEF=$$spef $(TOP_OPENROAD) flow/deskew_station/extract.tcl || exit 1; \
+	  $(TOP_STAGE) 5_fix_$$session $(TOP_BUILD)/logs/5_fix_$$session.log "$$output" \
+	    "$$input $$spef flow/deskew_station/eco.tcl flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
+	    $(TOP_OPENROAD) flow/deskew_station/eco.tcl || exit 1; \
+	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_fix_$$session.log; \
+	  input=$$output; \
+	done; \
+	if cmp -s $$input $(TOP_BUILD)/5_spot.odb; then \
+	  cmp -s $$input $(TOP_BUILD)/5_fix.odb || cp $$input $(TOP_BUILD)/5_fix.odb; \
+	else \
+	  $(TOP_STAGE) 5_fix_route $(TOP_BUILD)/logs/5_fix_route.log "$(TOP_BUILD)/5_fix.odb" \
+	    "$$input flow/deskew_station/eco_route.tcl $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
+	fi
 
 top-final: top-fix
 	@$(TOP_STAGE) 6_final $(TOP_BUILD)/logs/6_final.log \
