@@ -11,13 +11,14 @@ deskew_station,core_area_um2,66177.3
 deskew_station,die_area_um2,67379.7
 deskew_station,excepted_endpoints,394
 deskew_station,exceptions,27
-deskew_station,hold_slack_ns,-0.323907
+deskew_station,hold_slack_ns,-0.010048
 deskew_station,max_delays_ns,13
 deskew_station,period_ns,1
-deskew_station,setup_slack_ns,-1.00823
+deskew_station,power_mw,152.351
+deskew_station,setup_slack_ns,-0.154971
 deskew_station,synth_cells,59537
 deskew_station,timed_endpoints,73767
-deskew_station,wire_length_um,884288
+deskew_station,wire_length_um,801980
 lane_octet,bench_cycles,5993
 lane_octet,bench_full_load_end_ns,3362.5
 lane_octet,bench_full_load_start_ns,962.7
