@@ -138,11 +138,15 @@ top-spot: top-eco
 
 # a second round of the same repair sessions on the routed top (after the route and the spot stage), with a fresh
 # route of the whole block if any session repaired: top-L, after one round and the fresh route, still read -155.3 ps
-# and 215 slew misses in f32 SS, and the single-session fix with an incremental route stopped on DRT-1231 in top-K;
-# a clean database passes on as it is
+# and 215 slew misses in f32 SS, and the single-session fix with an incremental route stopped on DRT-1231 in top-K.
+# It is off unless sessions are named (TOP_FIX_SESSIONS="$(TOP_ECO_SESSIONS)"): run on top-L as top-M, it took f32 SS
+# setup from -155.0 to -90.2 ps and the slew misses from 211 to 169, but its fresh route routes the clock nets again,
+# and one leaf net of the tree came out at 139 ps of clock-pin slew (limit 60) with hold misses of 34 ps behind it
+# (runs/deskew_station_top_m.rst). With no session the spot stage's database passes on as it is.
+TOP_FIX_SESSIONS ?=
 top-fix: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
-	for session in $(TOP_ECO_SESSIONS); do \
+	for session in $(TOP_FIX_SESSIONS); do \
 	  output=$(TOP_BUILD)/5_fix_$$session.odb; \
 	  spef=$(TOP_BUILD)/reports/5_fix_$${session}_before.spef; \
 	  $(TOP_STAGE) 5_fix_extract_$$session $(TOP_BUILD)/logs/5_fix_extract_$$session.log "$$spef" \
