@@ -38,3 +38,6 @@ top-J,deskew_station,detailed route,,,,,,2,,,,ECO of top-G with tie cells by gro
 top-J,deskew_station,sign-off,all,-1.685,-701.0,-0.055,,0,71236,9780.5,,SIGNOFF OPEN with 26 checks passing; routing and lvs and drc pass; setup and slew worse on the repair's weak repeaters; ir 5.11%/5.56%,runs/deskew_station_top_j.rst
 top-K,deskew_station,detailed route,,,,,,0,,,,ECO of top-G with placement estimates for the repairs' new nets; full route on the kept guides in 10 passes; fix stage stopped on DRT-1231 and passed the route on,runs/deskew_station_top_k.rst
 top-K,deskew_station,sign-off,all,-1.008,-284.9,-0.324,,0,70966,9854.9,,SIGNOFF FAIL with 25 checks passing; routing and lvs and drc pass; power and ir stopped on negative RAM adders and were run again without them (ir 3.60%/3.92%); 578 slew misses on repair nets routed on detoured incremental guides,runs/deskew_station_top_k.rst
+top-L,deskew_station,detailed route,,,,,,0,,,,fresh global route of every net after the repair sessions then a full detailed route; 0 markers,runs/deskew_station_top_l.rst
+top-L,deskew_station,sign-off,all,-0.155,-4.46,-0.010,,0,70966,9854.9,,SIGNOFF OPEN with 26 checks passing; routing and lvs and drc and clocks pass; 211 slew misses at SS; ir 3.58%/3.90%,runs/deskew_station_top_l.rst
+top-M,deskew_station,sign-off,all,-0.090,-6.28,-0.034,,0,71469,9931.8,,SIGNOFF FAIL with 25 checks passing; second round of repair sessions and a fresh route of every net including the clock tree; clock-pin slew 139.3 ps on one leaf net; 169 slew misses at SS,runs/deskew_station_top_m.rst
