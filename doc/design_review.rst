@@ -68,9 +68,10 @@ S4           The acquisition timer in the context RAM advances   serious   One t
              SKPs after a retrain.                                         flags and pending events directly.
 ============ =================================================== ========= ============================================== ===================================
 
-R8, R11 and r3 are covered by the project's own checks on the routed top, top-K (runs/deskew_station_top_k.rst):
+R8, R11 and r3 are covered by the project's own checks on the routed top, top-L (runs/deskew_station_top_l.rst):
 ``make clock-insertion`` reads core_clk flat from the root to every sink with the mode's derates, and ``make
 flat-timing`` reads hold at FF with both levels' netlists and parasitics. Clock insertion and skew miss: the fixes
-of R8 and R11 are in the plan and the flow, but the routed top does not yet meet them. Hold is met at FF in f32 and
-f16 in flat timing (+3.8 ps), which covers the RAM inputs of r3; flat timing still fails, on setup and on
-scan_shift hold at the APB registers, which r3 does not cover.
+of R8 and R11 are in the plan and the flow, but the routed top does not yet meet them. Hold at FF in flat timing
+misses by 8.9 ps in f32 and f16, the worst at a slice register's scan input (``slice[7].u_slice.low_word[63]``);
+among the misses is one RAM input, ``slice[6].u_slice.u_ram.u_macro/wdata_in[24]``, by 0.75 ps, so r3 is not yet
+met on top-L. Flat timing fails on that hold and on setup.

@@ -144,12 +144,12 @@ Check                Target                               Bad input in the self-
                                                           swapped to SLVT (100.0%), and the      3.0% at the top
                                                           partition database cut to a third
                                                           (cannot run)
-``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 707.3 ps in f32 and
-                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,271.1 ps in f16, skew 189.1 ps;
+``clock-insertion``  core_clk insertion at most 600 ps in partition parasitics with every        FAIL, core_clk 701.0 ps in f32 and
+                     f32 and 715 ps in f16, skew 100 ps;  resistance and capacitance five times  1,253.4 ps in f16, skew 180.7 ps;
                      pclk insertion from the partition    larger (pclk insertion 410.7 ps, skew  pclk 212.4 ps, skew 40.1 ps
                      pin 350 ps, skew 80 ps               125.4 ps)
-``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -1,008.2 ps (f32 SS),
-                     across both levels, in every mode    -1,354.8 ps)                           hold -293.8 ps (scan_shift SS)
+``flat-timing``      setup and hold slack not negative    the same parasitics (f32 setup WNS     FAIL, setup -155.0 ps (f32 SS),
+                     across both levels, in every mode    -1,354.8 ps)                           hold -8.9 ps (f32 and f16 FF)
                      and corner
 ``utilization``      floorplan within 5 points of 58% in  partition floorplan with every second  FAIL, partition 58.0%, top 24.7%
                      the partition and 52% at the top     cell removed (29.0%)                   (-27.3 points)
@@ -171,10 +171,10 @@ Check                Target                               Bad input in the self-
 ==================== ==================================== ====================================== ================================
 
 The last results are of the partition's final layout (octet-09, ``lane_octet`` ``6_final.odb``) and of the routed
-top, top-K (``deskew_station`` ``6_final.odb``, runs/deskew_station_top_k.rst), each with its sign-off extraction, for
-slvt-share, clock-insertion, flat-timing, scan-shift-sim and ram-drop (the last with the power report of top-K's
-power and drop run). idle-power is top-J's and was not run again on top-K; latency, reset-xcheck and utilization read
-the bench reports, the RTL and the floorplans, which top-J and top-K did not change, and were not run again;
+top, top-L (``deskew_station`` ``6_final.odb``, runs/deskew_station_top_l.rst), each with its sign-off extraction, for
+slvt-share, clock-insertion, flat-timing, scan-shift-sim and ram-drop (the last with the power report of top-L's
+sign-off run). idle-power is top-J's and was not run on top-K; latency, reset-xcheck and utilization read
+the bench reports, the RTL and the floorplans, which top-J to top-L did not change, and were not run again;
 clock-slew last ran on top-H. ``ram-drop`` stands in for sign-off's drop check on one point only: sign-off adds its
 ``macro_mw`` to a RAM's Liberty power and takes no adder below zero, so it cannot take the RAMs at the requirements'
 figures, which lie below that power. The check takes the cells' power from sign-off's power report, each partition at
