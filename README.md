@@ -14,18 +14,19 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS on the octet-09 layout
 (runs/octet-09-shift-hold-flow.rst, run on commit 16b34ca with the partition's pending rows removed, figures in
-runs/signoff.csv). The top `deskew_station` is not signed off. Its reference layout is top-L
+runs/signoff.csv). `make signoff` from an empty build at commit 42427ad (runs/make-signoff-clean.rst) rebuilt the
+partition to GDS in 89 minutes with octet-09's figures to the last digit, and `signoff run` on that result again
+ends in SIGNOFF PASS. The top `deskew_station` is not signed off. Its reference layout is top-L
 (runs/deskew_station_top_l.rst): top-G's routed database (flow at commit cf846fb) with the repair sessions of commit
 b3d50e3 and the route of commit 2bbc918, which begins with a fresh global route of every net, with the signed-off
 partition's views and GDS. A complete `signoff run --record` of top-L (flow and configuration at commit b14110b,
-figures in commit 11dde79) ends in SIGNOFF OPEN: 26 checks pass, among them routing, LVS, DRC and clocks, and
-slack, electrical and IR miss, each on the pending list. A second round of repair sessions with a fresh route
-(top-M, runs/deskew_station_top_m.rst) took setup from -155.0 to -90.2 ps but routed one clock leaf net to 139 ps
-of clock-pin slew, so its sign-off failed on clocks; that round is off in the committed flow, which on top-G's
-stages gives top-L. Top figures below come from the top-L run unless the row says otherwise. The SRAMs have a
-typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is declared at
-commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or a failing
-test.
+figures in commit 11dde79) ends in SIGNOFF OPEN: 26 checks pass, among them routing, LVS, DRC and clocks, and slack,
+electrical and IR miss, each on the pending list. A second round of repair sessions with a fresh route (top-M,
+runs/deskew_station_top_m.rst) took setup from -155.0 to -90.2 ps but routed one clock leaf net to 139 ps of
+clock-pin slew, so its sign-off failed on clocks; that round is off in the committed flow, which on top-G's stages
+gives top-L. Top figures below come from the top-L run unless the row says otherwise. The SRAMs have a typical-only
+timing view, so every timing figure that involves them is an estimate. RTL freeze is declared at commit ef4f89e, the
+last change to `rtl/`; a later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -86,9 +87,12 @@ Open (each in signoff/pending with its figure):
   top built from its grid.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the
   top (24.7% against 52%), set by the RAM row.
-- `make signoff` has not been run through from a clean checkout; the runs above were made stage by stage. The
-  committed constraints, placement script and grid (M6 straps in between over the partitions, M6 and M7 over the
-  RAMs) are newer than top-G's stages, so `make top-final` rebuilds the top from its floorplan, which has not run.
+- `make signoff` has not run through. From an empty build at commit 42427ad (runs/make-signoff-clean.rst) it
+  rebuilt and signed off the partition, and built the top from its floorplan with the committed grid (M6 straps in
+  between over the partitions, M6 and M7 over the RAMs) as top-N, through placement, the tree, the hold sessions
+  and global route (no overflow; f32 SS setup -85.2 ps on the estimate after repair, top-G -32.3 ps) into detailed
+  route; its repair sessions, final stage, sign-off run and own checks have not run. Each top figure in the table
+  therefore comes from top-L, built stage by stage on top-G's grid.
 
 ## Documents
 
