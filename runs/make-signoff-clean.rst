@@ -36,8 +36,8 @@ f16 +495.2 ps, hold +10.9 ps in both. The picture ``doc/figures/lane_octet_route
 as committed.
 
 ``signoff run signoff/lane_octet.toml -j 6 --out build/signoff_octet_s10`` on this result (octet-10 in runs.csv),
-beside the top's placement (1,431 s): SIGNOFF PASS, 27 checks passing, with the figures of octet-09 to the last
-digit:
+beside the top's placement (1,431 s): SIGNOFF PASS, 27 checks passing, every figure equal to octet-09's (runs/signoff.csv) at
+the precision printed:
 
 .. code-block:: text
 
@@ -85,4 +85,80 @@ over the RAMs), on the partition views above, is called top-N here. Its stages, 
   -32.3 ps (hold -40.5 ps) at the same three points. Under the committed grid M6 has 4% fewer tracks than under
   top-G's (869,261 against 906,098) and M7 6% fewer, and M6 is 27.0% used (top-G 25.9%).
 
-ROUTE_SECTION
+- Detailed route at 10 threads, 4,062 s (the router 64.6 minutes, peak 31.0 GB): markers 43,457, 10,836, 8,837,
+  465, 9, 1, 1 and 0 over eight passes; 793,354 um of wire and 924,796 vias; no antenna violation. top-K's full
+  route ended at 0 markers in 66 minutes, top-G's at 161 after 3 hours 25 minutes.
+
+- Repair sessions on the routed database, each reading an extraction made in a session of its own (extraction
+  44 to 47 s). The f32 TT session (353 s) split two tie nets and added 19 cells. The f32 SS session read the
+  routed database before repair and then repaired 647 slew misses (609 buffers on 615 nets), took setup to
+  +21.3 ps on its estimate and hold to +12.1 ps (35 hold buffers), 779 cells and 1,747 nets to route in all:
+
+  .. code-block:: text
+
+      routed f32 TT: setup 116.9 ps, hold -50.9 ps, 540 slew or capacitance violations
+      routed f32 SS: setup -166.5 ps, hold -55.7 ps, 1153 slew or capacitance violations
+
+  top-K's routed database read -95.3 ps and 11,674 slew or capacitance misses at the same point, top-N's 1,153.
+  Then f16 SS (setup +128.7 ps, hold -96.0 ps, 7 slew or capacitance misses before repair; 1 cell added). The
+  run was stopped by hand at 10:12 UTC during the scan_shift SS session (setup +4,244.6 ps, hold -83.5 ps before
+  repair), to leave time to record it, so the three FF sessions, the repair route, the spot, fix and final stages,
+  the two sign-off runs of the target and the own checks did not run.
+
+Drop analysis of the committed grid
+-----------------------------------
+
+The detailed route's database was copied, and the final stage's script was run on the copy in a scratch session
+(paths changed, nothing else; the grid stage had already placed the in-between M8 and M9 straps, and 544,737 filler
+cells went in). On that database, which lacks the repair sessions' cells (798 by the end of the f32 SS session):
+
+``signoff run`` with the committed configuration and [files] odb pointing at the copy,
+``--only power,ir -j 2 --out build/signoff_topn_ir`` (800 s):
+
+.. code-block:: text
+
+    PASS  power        8 of 8 items passed, 523 s
+    FAIL  ir           0 of 2 items passed, 800 s
+            fail drop/VDD: 4.7083 % (at most 2), 33 mV at u_deskew_engine.u_context_ram0.u_macro (181.348, 107.904)
+            fail drop/VSS: 3.5209 % (at most 2), 24.6 mV at u_deskew_engine.u_context_ram1.u_macro (201.436, 107.136)
+    figures: power_mw=151.83
+
+``make ram-drop`` on the same database and that run's instance powers, the partitions at octet-10's 13.41 mW
+(152 s):
+
+.. code-block:: text
+
+    ram_drop VDD: 2.06% with 607626 cell powers, the RAMs at fakeregfile_64x64 3 mW, fakeregfile_32x46 1.5 mW, each partition at 13.41 mW, 80 feed points
+    ram_drop VSS: 2.19% with 607626 cell powers, the RAMs at fakeregfile_64x64 3 mW, fakeregfile_32x46 1.5 mW, each partition at 13.41 mW, 65 feed points
+    CHECK ram_drop FAIL 2.19% 2%
+
+The worst VDD point of the own check is the deskew RAM of slice 5 (141.2, 113.3 um), the worst VSS point the
+supply pin of ``u_octet0`` (45.0, 51.6 um).
+
+=========================================== ================== ==================
+Drop, VDD / VSS                             top-L (top-G grid) top-N (committed)
+=========================================== ================== ==================
+sign-off, RAMs at their Liberty power       3.58% / 3.90%      4.71% / 3.52%
+own check, RAMs at 3 and 1.5 mW             2.56% / 3.29%      2.06% / 2.19%
+=========================================== ================== ==================
+
+The committed grid takes the own check's drop down by a fifth on VDD and a third on VSS, to within 0.2 points
+of the 2.0% limit, but not to the 1.78% / 2.37% of the scratch analysis of top-J. With the context RAMs at their
+Liberty power of 5.51 mW, sign-off's VDD drop at context RAM 0 rises from 3.58% to 4.71%; the cause was not
+analysed in this run.
+
+Sign-off's adders, tried again
+------------------------------
+
+A copy of the configuration with ``macro_mw.fakeregfile_64x64 = -0.40`` and ``macro_mw.fakeregfile_32x46 = -4.01``
+under [power] (the requirements' 3 and 1.5 mW less the RAMs' Liberty power) passes ``signoff validate``. Run with
+``--only power,ir -j 2`` on top-N's placed database, both checks stop with "extraction found no routed net"; on
+its routed database, after 471 s:
+
+.. code-block:: text
+
+    ERROR power        0 of 1 items passed, 471 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+
+signoff 1.6d thus still refuses an adder below zero at run time, and the ir row stays a ``tool:`` row.
+

@@ -43,3 +43,4 @@ top-L,deskew_station,sign-off,all,-0.155,-4.46,-0.010,,0,70966,9854.9,,SIGNOFF O
 top-M,deskew_station,sign-off,all,-0.090,-6.28,-0.034,,0,71469,9931.8,,SIGNOFF FAIL with 25 checks passing; second round of repair sessions and a fresh route of every net including the clock tree; clock-pin slew 139.3 ps on one leaf net; 169 slew misses at SS,runs/deskew_station_top_m.rst
 octet-10,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS on the partition that make signoff rebuilt from an empty build at commit 42427ad; every figure equals octet-09's,runs/make-signoff-clean.rst
 top-N,deskew_station,global route,f32,-0.085,-7.50,-0.054,0,,,,,committed grid with M6 over the partitions and M6 and M7 over the RAMs; built by make signoff from an empty build at commit 42427ad; top-G read -0.032 at this point,runs/make-signoff-clean.rst
+top-N,deskew_station,detailed route,f32,-0.167,,-0.056,,0,,,,0 markers after eight passes in 64.6 minutes; f32 SS reading of the routed database before repair with 1153 slew or capacitance misses (top-K 11674),runs/make-signoff-clean.rst

@@ -15,7 +15,7 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS on the octet-09 layout
 (runs/octet-09-shift-hold-flow.rst, run on commit 16b34ca with the partition's pending rows removed, figures in
 runs/signoff.csv). `make signoff` from an empty build at commit 42427ad (runs/make-signoff-clean.rst) rebuilt the
-partition to GDS in 89 minutes with octet-09's figures to the last digit, and `signoff run` on that result again
+partition to GDS in 89 minutes with octet-09's stage figures, and `signoff run` on that result again
 ends in SIGNOFF PASS. The top `deskew_station` is not signed off. Its reference layout is top-L
 (runs/deskew_station_top_l.rst): top-G's routed database (flow at commit cf846fb) with the repair sessions of commit
 b3d50e3 and the route of commit 2bbc918, which begins with a fresh global route of every net, with the signed-off
@@ -44,7 +44,7 @@ last change to `rtl/`; a later RTL change needs a reason from a report, a review
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest) | `make clock-insertion` on top-L |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top | `make slvt-share` on octet-09 and top-L |
 | Idle power against full load | at most 15% | station 3.9% (5.733 mW against 145.6 mW); partition 2.2%, top's own logic 6.8% | `make idle-power` on top-J and octet-09; not run on top-K, top-L or top-M |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them) | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N on the committed grid, routed and not yet repaired: 4.71% / 3.52% and 2.06% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N: `signoff run --only power,ir` and `make ram-drop` on a scratch final database (runs/make-signoff-clean.rst) |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
@@ -80,19 +80,23 @@ Open (each in signoff/pending with its figure):
   (`TOP_FIX_SESSIONS` names its sessions) until the route keeps the tree's wires.
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
-  refuses an adder below zero, so its drop check takes the RAMs above those figures (top-L: 3.58% / 3.90%). The own
-  check `make ram-drop` stands in for that point and reads 2.56% / 3.29% on top-L, worst at the partitions' supply
-  pins; both miss 2.0% with top-G's grid. The grid stage now has M6 straps in between over the partitions and M6
-  and M7 over the RAMs, which reached 1.78% / 2.37% in a scratch analysis (runs/deskew_station_ir.rst); it needs a
-  top built from its grid.
+  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database: the power and ir checks
+  stop at run time, although `signoff validate` passes the adders), so its drop check takes the RAMs above those
+  figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and reads 2.56% / 3.29% on
+  top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7 over the RAMs), read on
+  its routed database before repair with the final stage's fill in a scratch session, gives 2.06% / 2.19% in
+  `ram-drop`, worst at slice 5's RAM and at `u_octet0`'s VSS pin, and 4.71% / 3.52% in sign-off's check, worst
+  at the context RAMs (runs/make-signoff-clean.rst). Both still miss 2.0%.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the
   top (24.7% against 52%), set by the RAM row.
 - `make signoff` has not run through. From an empty build at commit 42427ad (runs/make-signoff-clean.rst) it
-  rebuilt and signed off the partition, and built the top from its floorplan with the committed grid (M6 straps in
-  between over the partitions, M6 and M7 over the RAMs) as top-N, through placement, the tree, the hold sessions
-  and global route (no overflow; f32 SS setup -85.2 ps on the estimate after repair, top-G -32.3 ps) into detailed
-  route; its repair sessions, final stage, sign-off run and own checks have not run. Each top figure in the table
-  therefore comes from top-L, built stage by stage on top-G's grid.
+  rebuilt the partition, which `signoff run` passes, and built the top from its floorplan with the committed grid
+  as top-N: placement, the tree, the hold sessions, global route (no overflow; f32 SS setup -85.2 ps on the
+  estimate after repair, top-G -32.3 ps) and detailed route (0 markers in 65 minutes). Its routed database read
+  f32 SS setup -166.5 ps and 1,153 slew or capacitance misses before repair (top-K: -95.3 ps and 11,674); the run
+  was stopped in the repair sessions, so the repair route, final stage, sign-off runs and own checks have not run
+  on it; by this run's stage times and top-L's, the whole target needs about ten hours. Each top figure in the
+  table therefore comes from top-L, built stage by stage on top-G's grid.
 
 ## Documents
 
