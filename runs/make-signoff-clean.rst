@@ -36,8 +36,8 @@ f16 +495.2 ps, hold +10.9 ps in both. The picture ``doc/figures/lane_octet_route
 as committed.
 
 ``signoff run signoff/lane_octet.toml -j 6 --out build/signoff_octet_s10`` on this result (octet-10 in runs.csv),
-beside the top's placement (1,431 s): SIGNOFF PASS, 27 checks passing, every figure equal to octet-09's (runs/signoff.csv) at
-the precision printed:
+beside the top's placement (1,431 s): SIGNOFF PASS, 27 checks passing, every figure equal to octet-09's
+(runs/signoff.csv) at the precision printed:
 
 .. code-block:: text
 
