@@ -44,3 +44,5 @@ top-M,deskew_station,sign-off,all,-0.090,-6.28,-0.034,,0,71469,9931.8,,SIGNOFF F
 octet-10,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS on the partition that make signoff rebuilt from an empty build at commit 42427ad; every figure equals octet-09's,runs/make-signoff-clean.rst
 top-N,deskew_station,global route,f32,-0.085,-7.50,-0.054,0,,,,,committed grid with M6 over the partitions and M6 and M7 over the RAMs; built by make signoff from an empty build at commit 42427ad; top-G read -0.032 at this point,runs/make-signoff-clean.rst
 top-N,deskew_station,detailed route,f32,-0.167,,-0.056,,0,,,,0 markers after eight passes in 64.6 minutes; f32 SS reading of the routed database before repair with 1153 slew or capacitance misses (top-K 11674),runs/make-signoff-clean.rst
+top-O,deskew_station,hold sessions,f32,-0.005,-0.005,0.014,,,,,,top-N's tree with the late data derate at 2.0 in the FF hold sessions; top-N read -0.179 (TNS -0.579) at this point,runs/deskew_station_top_o.rst
+top-O,deskew_station,global route,f32,-0.013,-0.029,-0.033,0,,,,,repair without buffer removal after GRT-0229 stopped the stage three times; top-N read -0.085 (TNS -7.50),runs/deskew_station_top_o.rst

@@ -137,6 +137,9 @@ if {$clock_session} {
     if {$setup < 20} { repair_timing -setup -setup_margin 20 }
     if {$hold < 12} {
         unset_dont_use [get_lib_cells HB*]
+        # at the fast corner the late data derate is 2.0 while hold is repaired, as in the hold sessions after the
+        # tree (hold.tcl), so that no delay cell lands on a path that is critical at SS; nothing is timed after it
+        if {$corner eq "FF"} { set_timing_derate -late -data 2.0 }
         repair_timing -hold -hold_margin 12
         kit_dont_use
     }

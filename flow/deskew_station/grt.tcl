@@ -24,7 +24,10 @@ puts [format "grt: before repair setup %.1f ps, tns %.1f ps, hold %.1f ps" [wors
 skip_octet_boundary_in_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Buffer removal is left out of the moves: with it, top-O's repair stopped three times in its first iteration on
+# GRT-0229 (a vertical edge of the incremental global route at a usage of 65535, its counter run below zero), at
+# the same edge with four and five threads; without it the stage ran through (runs/deskew_station_top_o.rst).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
 detailed_placement
 check_placement
 global_connect

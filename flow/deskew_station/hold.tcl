@@ -20,6 +20,14 @@ puts [format "hold %s before: %.1f ps at %s" $mode [worst_slack -min] $corner]
 # fewest cells, so those are let in for this repair alone. The margin covers the few ps that flat timing reads
 # worse than the partition's view.
 unset_dont_use [get_lib_cells HB*]
+# The repair keeps a delay cell off a path only where that path's setup slack in this session is too small for it,
+# and at the fast corner nearly every path has hundreds of ps to spare: top-N's sessions at the fast corner put
+# three delay cells (288 ps at SS) on the shared tail of a context RAM's write data, where a short path from another
+# register joins a long one, and f32 SS setup went from -4.8 ps after the tree to -178.9 ps. At the fast corner the
+# late derate of data delays is therefore raised from the constraints' 1.05 to 2.0, about what the slow corner
+# gives them (1.6 to 2.5 times on the paths read), so that the repair puts its delay cells on the short branches.
+# Hold is timed as before, on early delays, and nothing but hold is timed after it in this session.
+if {$corner eq "FF"} { set_timing_derate -late -data 2.0 }
 repair_timing -hold -hold_margin 10
 kit_dont_use
 detailed_placement
