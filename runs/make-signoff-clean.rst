@@ -162,3 +162,80 @@ its routed database, after 471 s:
 
 signoff 1.6d thus still refuses an adder below zero at run time, and the ir row stays a ``tool:`` row.
 
+
+The top to sign-off, resumed
+----------------------------
+
+The same build folder survived to the next session, and ``make signoff`` was started again at 11:05 UTC on
+2026-12-26, on a clean tree at commit 7d76e23 (the flow files as at 42427ad). The stage hashes took every finished
+stage as up to date, the partition and its views included, and the run went on from the scan_shift SS repair
+session. Every stage that it ran below had read its scripts before any of them changed in the working tree.
+
+- Repair sessions, 440 to 470 s each after a 38 to 44 s extraction:
+
+  .. code-block:: text
+
+      routed scan_shift SS: setup 4244.6 ps, hold -83.5 ps, 7 slew or capacitance violations
+      eco: 4 cells added, 8 nets to route
+      routed f32 FF: setup 210.3 ps, hold -65.8 ps, 4 slew or capacitance violations
+      eco: 1082 cells added, 2150 nets to route
+      routed f16 FF: setup 334.2 ps, hold -59.5 ps, 4 slew or capacitance violations
+      eco: 21 cells added, 42 nets to route
+      routed scan_shift FF: setup 4434.3 ps, hold -70.9 ps, 4 slew or capacitance violations
+      eco: 29 cells added, 58 nets to route
+
+- Repair route (a fresh global route and a full detailed route of every signal net, clock nets included), 5,661 s at
+  ten threads, peak 32.5 GB: 3,918 nets without wires at its start; markers 42,581, 10,711, 8,597, 494, 45, 26, 19,
+  19, 10 and 0 over ten passes; 806,168 um of wire and 944,384 vias.
+- Spot stage: no net against a macro among the markers (6 s). Fix stage: no session named, so the spot stage's
+  database passed on. Final stage 15 s (535,318 fillers), GDS 25 s, picture 12 s
+  (``doc/figures/deskew_station_routed.png``, top-N).
+- Stage reports of the final database, 412 to 523 s each:
+
+  .. code-block:: text
+
+      6_final f32 SS: setup wns -184.5 ps, tns -14631.4 ps, hold wns -1.9 ps, tns -1.9 ps, 224 slew and 0 capacitance violations
+      6_final f16 SS: setup wns 78.7 ps, tns 0.0 ps, hold wns -1.9 ps, tns -1.9 ps, 224 slew and 0 capacitance violations
+      6_final scan_shift SS: setup wns 4272.0 ps, tns 0.0 ps, hold wns 5.9 ps, tns 0.0 ps, 224 slew and 0 capacitance violations
+      6_final f32 FF: setup wns 156.5 ps, tns 0.0 ps, hold wns -17.2 ps, tns -60.5 ps, 123 slew and 0 capacitance violations
+      6_final f16 FF: setup wns 295.0 ps, tns 0.0 ps, hold wns -17.2 ps, tns -60.5 ps, 123 slew and 0 capacitance violations
+      6_final scan_shift FF: setup wns 4384.7 ps, tns 0.0 ps, hold wns -8.5 ps, tns -35.2 ps, 123 slew and 0 capacitance violations
+
+- The partition's ``signoff run`` in the target (octet-11): SIGNOFF PASS, 27 checks passing, as octet-10.
+- The top's ``signoff run``: to overlap the six stage reports, the target's command for the top was started by
+  hand as soon as the GDS was written, with ``--record`` and its own folder
+  (``signoff run signoff/deskew_station.toml -j 6 --record --out build/signoff_topn``), and the target was stopped
+  when it reached the same command, so that it did not run twice. 5,717 s:
+
+  .. code-block:: text
+
+      OPEN  ir           0 of 2 items passed, 2058 s
+              fail drop/VDD: 4.7197 % (at most 2), 33 mV at u_deskew_engine.u_context_ram0.u_macro (181.348, 107.904)
+              fail drop/VSS: 3.5304 % (at most 2), 24.7 mV at u_deskew_engine.u_context_ram1.u_macro (201.436, 107.136)
+      OPEN  electrical   10 of 19 items passed, 2585 s
+              fail slew/f32/SS: 224 pins over; worst u_clock_root.u_pll_gate.u_icg/SE 0.6535 ns (at most 0.32), _059252_/A 0.6531 ns
+      OPEN  slack        54 of 63 items passed, 2588 s
+              fail setup/f32/SS: -0.18446 ns (at least 0), u_deskew_engine.u_lane_events.pending_valid[20]$_SDFF_PN0_/QN to
+                  u_deskew_engine.u_context_ram1.u_macro/raddr_in[4]; 331 of 23624 endpoints miss, by 14.64 ns in all
+              fail hold/f32/FF: -0.017175 ns (at least 0), scan_in[125] to u_octet3/scan_in[9]; 10 of 23584 endpoints miss, by 0.06054 ns in all
+              fail hold/scan_shift/FF: -0.008535 ns (at least 0), slice[6].u_slice.stage_word[56]$_DFFE_PP_/QN to
+                  slice[6].u_slice.stage_word[34]$_DFFE_PP_/SI; 8 of 22475 endpoints miss, by 0.0352 ns in all
+      PASS  routing      6 of 6 items passed, 3344 s
+      PASS  drc          3 of 3 items passed, 3829 s
+      PASS  mutants      2 of 2 items passed, 4069 s
+      FAIL  clocks       20 of 24 items passed, 5711 s
+              fail port_skew/f32/SS/core_pll: 0.052607 ns (at most 0.05), u_clock_root.ll_phase$_DFF_P_/CLK at 0.5248, mean 0.5774
+              fail slew/f32/TT: 66.75 ps (at most 60), slice[7].u_slice.stage_word[48]$_DFFE_PP_/CLK; 1 of 10450 pins over
+              (the same clock-pin slew in f16 and scan_shift at TT)
+      figures: ... cell_area_um2=9849.6 wire_length_um=8.0617e+05 power_mw=152.4 period_ns=1 setup_slack_ns=-0.18446 hold_slack_ns=-0.017175 ...
+      SIGNOFF FAIL deskew_station (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical
+
+  Hold also misses at SS and TT by 1.9 and 10.8 ps on the same scan input. Against top-L, the same flow's stages on
+  top-G's grid: setup -184.5 ps on 331 endpoints (top-L -155.0 ps on 116), hold -17.2 ps (-10.0 ps), 224 slew misses
+  (211), and a clock check that fails, where top-L's passed (46.0 ps of clock-pin slew, port skew 48.2 ps). The route
+  after the repair sessions routes the clock nets again, as in top-M, and this time one leaf pin of the tree came out
+  over the limit. The worst setup paths end at the context RAMs' read address and write data, as at the hold stage,
+  where the hold sessions at FF had put delay cells on paths that are critical at SS; top-O
+  (runs/deskew_station_top_o.rst) removes that cause at the hold and global-route stages. The f32 FF repair
+  session on the routed database added 1,082 cells for a hold miss of -65.8 ps, with the same one-corner view of
+  setup; what they cost at SS was not measured.

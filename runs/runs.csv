@@ -46,3 +46,6 @@ top-N,deskew_station,global route,f32,-0.085,-7.50,-0.054,0,,,,,committed grid w
 top-N,deskew_station,detailed route,f32,-0.167,,-0.056,,0,,,,0 markers after eight passes in 64.6 minutes; f32 SS reading of the routed database before repair with 1153 slew or capacitance misses (top-K 11674),runs/make-signoff-clean.rst
 top-O,deskew_station,hold sessions,f32,-0.005,-0.005,0.014,,,,,,top-N's tree with the late data derate at 2.0 in the FF hold sessions; top-N read -0.179 (TNS -0.579) at this point,runs/deskew_station_top_o.rst
 top-O,deskew_station,global route,f32,-0.013,-0.029,-0.033,0,,,,,repair without buffer removal after GRT-0229 stopped the stage three times; top-N read -0.085 (TNS -7.50),runs/deskew_station_top_o.rst
+top-N,deskew_station,final,f32,-0.185,-14.63,-0.017,,0,,,,make signoff resumed on the same build at commit 7d76e23; repair sessions then a full route of every net (0 markers after ten passes in 94 minutes); 224 slew misses at SS,runs/make-signoff-clean.rst
+top-N,deskew_station,sign-off,all,-0.184,-14.64,-0.017,,0,70787,9849.6,,SIGNOFF FAIL with 25 checks passing; clocks fails (clock-pin slew 66.75 ps at TT on one leaf pin; core_pll port skew 52.6 ps); slack; electrical and ir open,runs/make-signoff-clean.rst
+octet-11,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS in the resumed make signoff,runs/make-signoff-clean.rst
