@@ -87,4 +87,25 @@ had removed 11 buffers with that move.
 Detailed route
 --------------
 
-Run at eight threads on top-O's global route; results below when recorded.
+The stage script of the committed flow (``drt.tcl``) on top-O's global route, at eight threads beside top-N's
+sign-off run, its own checks and a CI run: 10 passes in 103.5 minutes, peak 30.2 GB; markers 43,162, 11,340, 8,441,
+528, 56, 11, 10, 7, 7 and 0; 798,116 um of wire and 929,623 vias (top-N: eight passes in 64.6 minutes at ten
+threads, 793,354 um, 924,796 vias, 0 markers).
+
+The routed database, read as the repair sessions read it (``extract.tcl``, then ``eco.tcl`` in f32 at SS):
+
+.. code-block:: text
+
+    routed f32 SS: setup -120.6 ps, hold -54.5 ps, 1513 slew or capacitance violations
+    eco: 699 cells added, 1559 nets to route
+
+top-N's f32 SS session read -166.5 ps, -55.7 ps and 1,153 misses at that point (after the f32 TT session's 19
+cells) and repaired with 779 cells and 1,747 nets. The gain of 72 ps at global route shrank to 46 ps once routed,
+and the routed database has 360 more slew or capacitance misses. The context RAMs are no longer among the worst endpoints. The worst path on
+the extracted database (f32 SS, TNS -21.71 ns) runs inside the engine, from ``u_engine_pipeline.write_stage_port[0]``
+to ``port_locked[12]``, and its launch clock arrives 105.2 ps after its capture clock (657.5 against 552.4 ps, of
+which 71.1 ps come back as reconvergence pessimism); an ``AND3x1_ASAP7_75t_SL`` on it drives seven loads in 250.8
+ps. The tree's skew, which the flat check reads at 197 ps on top-N, is what is left to fix on this path.
+
+Not run on top-O: the other repair sessions, their route, the final stage, sign-off and the own checks. The
+derate in the repair sessions' hold repair at FF (``eco.tcl``) has therefore not run yet.

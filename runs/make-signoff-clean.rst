@@ -239,3 +239,30 @@ session. Every stage that it ran below had read its scripts before any of them c
   (runs/deskew_station_top_o.rst) removes that cause at the hold and global-route stages. The f32 FF repair
   session on the routed database added 1,082 cells for a hold miss of -65.8 ps, with the same one-corner view of
   setup; what they cost at SS was not measured.
+
+Own checks on top-N
+-------------------
+
+``make own-checks`` with ``TOP_SIGNOFF=build/signoff_topn`` (the top's sign-off folder above) and the partition's
+from the target's run, ``CHECK_JOBS=2``; ram-drop, clock-slew, scan-shift-sim, reset-xcheck, utilization and
+latency also ran apart, in a second folder, to finish within the session:
+
+.. code-block:: text
+
+    CHECK slvt_share PASS 7.3% 25%                      (top 2,062 of 70,787 cells, 2.9%)
+    CHECK clock_insertion FAIL 710/1328/197/212/40ps 600/715/100/350/80ps
+    flat_timing f32 SS (max RC): setup WNS -184.5 ps TNS -14637.5 ps at u_deskew_engine.u_context_ram1.u_macro/raddr_in[4]
+    flat_timing f32 FF (min RC): hold WNS -8.5 ps TNS -30.3 ps at slice[6].u_slice.stage_word[34]$_DFFE_PP_/SI
+    flat_timing scan_shift SS (max RC): hold WNS 33.8 ps; scan_shift FF (min RC): hold WNS 7.0 ps
+    CHECK flat_timing FAIL -184.5ps 0ps
+    ram_drop VDD: 2.07% with 600142 cell powers, the RAMs at fakeregfile_64x64 3 mW, fakeregfile_32x46 1.5 mW, each partition at 13.41 mW, 80 feed points
+    ram_drop VSS: 2.19% with 600142 cell powers, ... 65 feed points
+    CHECK ram_drop FAIL 2.19% 2%
+    CHECK clock_slew PASS n/a none
+    CHECK scan_shift_sim PASS 0mismatches/164chains/0untraced 0mismatches/0untraced
+    CHECK reset_xcheck PASS 0unknown 0unknown
+    CHECK utilization FAIL -27.3pt +-5pt
+    CHECK latency PASS 14.87cycles 24cycles
+
+``make idle-power`` ran its two partition power runs (22.45 mW at full load, 0.49 mW idle) and was in the top's
+full-load run when it was stopped at the end of the session; it has not run through on top-N.

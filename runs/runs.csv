@@ -49,3 +49,4 @@ top-O,deskew_station,global route,f32,-0.013,-0.029,-0.033,0,,,,,repair without 
 top-N,deskew_station,final,f32,-0.185,-14.63,-0.017,,0,,,,make signoff resumed on the same build at commit 7d76e23; repair sessions then a full route of every net (0 markers after ten passes in 94 minutes); 224 slew misses at SS,runs/make-signoff-clean.rst
 top-N,deskew_station,sign-off,all,-0.184,-14.64,-0.017,,0,70787,9849.6,,SIGNOFF FAIL with 25 checks passing; clocks fails (clock-pin slew 66.75 ps at TT on one leaf pin; core_pll port skew 52.6 ps); slack; electrical and ir open,runs/make-signoff-clean.rst
 octet-11,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS in the resumed make signoff,runs/make-signoff-clean.rst
+top-O,deskew_station,detailed route,f32,-0.121,,-0.055,,0,,,,0 markers after ten passes in 103.5 minutes at eight threads; f32 SS reading of the routed database before repair with 1513 slew or capacitance misses (top-N -0.167 and 1153),runs/deskew_station_top_o.rst
