@@ -264,5 +264,6 @@ latency also ran apart, in a second folder, to finish within the session:
     CHECK utilization FAIL -27.3pt +-5pt
     CHECK latency PASS 14.87cycles 24cycles
 
-``make idle-power`` ran its two partition power runs (22.45 mW at full load, 0.49 mW idle) and was in the top's
-full-load run when it was stopped at the end of the session; it has not run through on top-N.
+``make idle-power`` ran the partition's two power runs (22.45 mW at full load, 0.49 mW idle) and the top's
+full-load run (209.53 mW), and was stopped at the start of the top's idle run to end the session; it has not run
+through on top-N, so it gives no ratio.
