@@ -265,5 +265,13 @@ latency also ran apart, in a second folder, to finish within the session:
     CHECK latency PASS 14.87cycles 24cycles
 
 ``make idle-power`` ran the partition's two power runs (22.45 mW at full load, 0.49 mW idle) and the top's
-full-load run (209.53 mW), and was stopped at the start of the top's idle run to end the session; it has not run
-through on top-N, so it gives no ratio.
+full-load run (209.53 mW), and was stopped at the start of the top's idle run to end the session. In the next
+session the top's idle run was made alone, with the same command and on the same build folder (top-N's final
+database and the partition's), and the check's script then read all four reports:
+
+.. code-block:: text
+
+    idle_power lane_octet x4: full load 22.45 mW ..., idle 0.4896 mW ..., 2.2% of its full load
+    idle_power deskew_station x1: full load 54.98 mW ..., idle 3.772 mW ..., 6.9% of its full load
+    idle_power station: 5.73 mW idle against 144.8 mW at full load
+    CHECK idle_power PASS 4.0% 15%

@@ -54,7 +54,7 @@ a failing test.
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest). top-N: 710 ps and 1,328 ps, skew 197 ps; pclk 212 ps, skew 40 ps | `make clock-insertion` on top-L and top-N |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top (top-N 2.9%) | `make slvt-share` on octet-09, top-L and top-N |
-| Idle power against full load | at most 15% | station 3.9% (5.733 mW against 145.6 mW); partition 2.2%, top's own logic 6.8% | `make idle-power` on top-J and octet-09; not run on top-K, top-L or top-M |
+| Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW; partition 2.2%, top's own logic 6.9%); top-J 3.9% | `make idle-power` on top-N and octet-09, its last run resumed alone (runs/make-signoff-clean.rst); on top-J; not run on top-K, top-L or top-M |
 | Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N on the committed grid, final database: 4.72% / 3.53% and 2.07% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N sign-off run and `make ram-drop` on top-N (runs/make-signoff-clean.rst) |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
@@ -75,8 +75,8 @@ the signed-off partition). The project's own checks each fail on a bad input (`m
 doc/verification.rst); on top-L, flat timing agrees with sign-off's setup, scan shift and SLVT share pass, and
 `ram-drop` and `clock-insertion` fail (above). On top-N, SLVT share, scan shift, the four-state reset check and
 latency pass, and `ram-drop`, `clock-insertion` and utilization fail; flat timing reads setup -184.5 ps in f32 SS,
-as sign-off does, and hold -8.5 ps at FF inside a slice's scan path. Idle power passed on top-J (3.9%) and was not
-run on top-K, top-L, top-M or top-N.
+as sign-off does, and hold -8.5 ps at FF inside a slice's scan path. Idle power passes on top-N (4.0%) and passed on
+top-J (3.9%); it was not run on top-K, top-L or top-M.
 
 Open (each in signoff/pending with its figure):
 
