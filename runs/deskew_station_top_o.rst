@@ -105,7 +105,28 @@ and the routed database has 360 more slew or capacitance misses. The context RAM
 the extracted database (f32 SS, TNS -21.71 ns) runs inside the engine, from ``u_engine_pipeline.write_stage_port[0]``
 to ``port_locked[12]``, and its launch clock arrives 105.2 ps after its capture clock (657.5 against 552.4 ps, of
 which 71.1 ps come back as reconvergence pessimism); an ``AND3x1_ASAP7_75t_SL`` on it drives seven loads in 250.8
-ps. The tree's skew, which the flat check reads at 197 ps on top-N, is what is left to fix on this path.
+ps. The clock's share of this path is read in the section on clock arrivals below.
 
 Not run on top-O: the other repair sessions, their route, the final stage, sign-off and the own checks. The
 derate in the repair sessions' hold repair at FF (``eco.tcl``) has therefore not run yet.
+
+Clock arrivals at the tree and once routed
+------------------------------------------
+
+A read-only OpenSTA session (f32 at SS, the stage scripts' libraries, views and constraints, clocks propagated)
+listed the core_pll arrival at each of the top's 10,354 register clock pins, once on the tree's database with
+placement estimates (clock wires at M5's resistance, as the tree stage sets them) and once on the routed database
+with its extraction:
+
+============================= ====================== ======================
+core_pll arrival, f32 SS      tree (estimates)       routed (extracted)
+============================= ====================== ======================
+earliest / mean / latest      489.2 / 537.9 / 633.0  473.2 / 590.1 / 683.2
+============================= ====================== ======================
+
+The route adds 48.9 ps to the median pin (from -16.0 to +91.3 ps), most on the leaves of the gated datapath branch
+(+72 to +79 ps on its slowest leaves). The worst path's two registers are 9.6 ps apart on the tree and 16.1 ps
+apart once routed (``write_stage_port[0]`` at 612.3 ps, ``port_locked[12]`` at 596.1 ps). Of the 105.2 ps between
+launch and capture in the path report, 71.1 ps come back as reconvergence pessimism, 16.1 ps are that difference,
+and about 18 ps are the constraints' 5% early and late derates on the part of the two clock paths that they do not
+share. The path thus loses about 34 ps to the clock, and a rebalance of the tree alone would not close it.

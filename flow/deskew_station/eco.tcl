@@ -49,8 +49,8 @@ if {$clock_session} {
 set block [ord::get_db_block]
 set shared_ties [llength [tie_nets_to_split 16 20]]
 
-# A clean database is passed on as it was read. A repaired one keeps its new nets unrouted for the incremental
-# route after the last session.
+# A clean database is passed on as it was read. A repaired one keeps its new and touched nets unrouted for the route
+# after the last session.
 if {$clock_session} {
     set clean [expr {$clock_over == 0 && $port_distance < 40}]
 } else {
@@ -87,8 +87,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     if {!$direct} { $net setDoNotTouch 1 }
 }
+# No incremental global route is kept open across the repair: the route after the sessions (eco_route.tcl) begins
+# with a fresh global route of every net, and top-O's f32 SS session spent 46 minutes in the incremental route's
+# maze stage on 1,573 nets before it was stopped.
 remove_fillers
-global_route -start_incremental
 if {$shared_ties > 0} { split_tie_nets 16 20 }
 
 if {$clock_session} {
@@ -159,13 +161,15 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getNet] ne "NULL"} { [$bterm getNet] setDoNotTouch 0 }
 }
 
+# Clock nets count too: the route after the sessions keeps the wires of the clock nets that no session touched
+# (eco_route.tcl), and a new, moved or resized cell on a clock net leaves that net's wire off its pins.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
     }
 }
 foreach net $edge_nets {
@@ -175,5 +179,4 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route"
-global_route -end_incremental
 write_db $::env(TOP_OUTPUT)

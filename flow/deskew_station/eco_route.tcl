@@ -3,24 +3,57 @@ source flow/common/kit.tcl
 read_db $::env(TOP_INPUT)
 read_kit_liberty
 
-# The repair sessions leave their new and touched nets unrouted, with guides from their incremental global route.
-# top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
+# The repair sessions leave their new and touched nets unrouted (up to top-O's f32 TT session, with guides from an
+# incremental global route of their own). top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
 # touched (DRT-1231), then routed every net again; top-H's full route on the kept guides ended at 31 markers after
-# six passes. So every signal wire is destroyed and the block routed again, with passes enough to converge (top-J:
+# six passes. So every other wire is destroyed and the block routed again, with passes enough to converge (top-J:
 # 2 markers after 19 passes in 80 minutes, top-K 0 after 10 in 66). A second, incremental call on what was left spent its
 # first pass on the whole die again (11 minutes, 4 markers) and was dropped; markers against a macro go to the spot
 # stage (spot.tcl) instead.
+#
+# The clock tree's wires stay as the repair sessions timed them: a clock net that no session touched keeps its wire,
+# and one that a session touched has none and is routed with the signal nets. top-M and top-N, whose route here
+# destroyed every clock wire as well, came out with a leaf net over the clock-pin slew limit (139 and 66.75 ps
+# against 60), and top-N with core_pll's port skew at 52.6 ps (limit 50).
+#
+# The router can stop on a pin without an access point (DRT-1231). The wrapper in stages.mk then lists the pins that
+# it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well.
 set block [ord::get_db_block]
+set named {}
+if {[info exists ::env(TOP_ROUTE_PINS)] && [file exists $::env(TOP_ROUTE_PINS)]} {
+    set file [open $::env(TOP_ROUTE_PINS)]
+    while {[gets $file name] >= 0} {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        set split [string last / $name]
+        # the database keeps the netlist's escapes in a name; the router's message may or may not
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$split - 1}]]]] }
+        if {$inst eq "NULL"} { error "eco route: no instance for pin $name" }
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco route: pin $name has no net" }
+        lappend named [[$iterm getNet] getName]
+    }
+    close $file
+}
 set unrouted 0
+set kept 0
+set clock_length {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
-puts "eco route: $unrouted nets without wires"
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $named} {
+        incr kept
+        dict set clock_length [$net getName] [[$net getWire] getLength]
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
 }
+puts "eco route: $unrouted nets without wires, $kept clock nets keep their wires, [llength $named] nets named by the router"
 
 proc drc_markers {report} {
     set count 0
@@ -32,8 +65,8 @@ proc drc_markers {report} {
     return $count
 }
 
-# A fresh global route of every net, with the adjustments of the global-route stage (grt.tcl), replaces the guides
-# that the repair sessions' incremental global routes left: on top-K the nets that those had routed carried guides of
+# A fresh global route of every net, with the adjustments of the global-route stage (grt.tcl), gives the guides. It
+# replaced the guides that the repair sessions' incremental global routes left until top-O: on top-K the nets that those had routed carried guides of
 # 6.3 times their pin spread on average (the worst 856 um for 75 um), against 1.0 for the others, and the detailed
 # route followed them, so that 309 nets missed slew by up to 1.2 ns and f32 SS setup read -1,002 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -41,10 +74,16 @@ set_global_routing_layer_adjustment M2-M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 # reports named after the output: 5_eco.odb gives 5_eco_route_drc.rpt, 5_fix.odb 5_fix_route_drc.rpt
 set stem [file rootname [file tail $::env(TOP_OUTPUT)]]
-global_route -congestion_report_file build/deskew_station/reports/congestion_${stem}_route.rpt -congestion_iterations 50
-set drc_report build/deskew_station/reports/${stem}_route_drc.rpt
+set reports [expr {[info exists ::env(TOP_REPORTS)] ? $::env(TOP_REPORTS) : "build/deskew_station/reports"}]
+global_route -congestion_report_file $reports/congestion_${stem}_route.rpt -congestion_iterations 50
+set drc_report $reports/${stem}_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [drc_markers $drc_report]
-puts "eco route: full route ended at $markers markers"
+set changed 0
+dict for {name length} $clock_length {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire getLength] != $length} { incr changed }
+}
+puts "eco route: full route ended at $markers markers; $changed of the $kept kept clock nets changed length"
 check_antennas
 write_db $::env(TOP_OUTPUT)

@@ -123,8 +123,10 @@ top-eco: top-route
 	  cmp -s $$input $(TOP_BUILD)/5_eco.odb || cp $$input $(TOP_BUILD)/5_eco.odb; \
 	else \
 	  $(TOP_STAGE) 5_eco_route $(TOP_BUILD)/logs/5_eco_route.log "$(TOP_BUILD)/5_eco.odb" \
-	    "$$input flow/deskew_station/eco_route.tcl $(TOP_COMMON)" \
-	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_eco.odb $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
+	    "$$input flow/deskew_station/eco_route.tcl flow/deskew_station/route_retry.sh $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_eco.odb \
+	    flow/deskew_station/route_retry.sh $(TOP_BUILD)/reports/5_eco_route_pins.txt \
+	    $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
 	fi
 
 # router markers that a net leaves against a macro: the cell at the net's far end moves beside the partition pin and
@@ -163,8 +165,10 @@ top-fix: top-spot
 	  cmp -s $$input $(TOP_BUILD)/5_fix.odb || cp $$input $(TOP_BUILD)/5_fix.odb; \
 	else \
 	  $(TOP_STAGE) 5_fix_route $(TOP_BUILD)/logs/5_fix_route.log "$(TOP_BUILD)/5_fix.odb" \
-	    "$$input flow/deskew_station/eco_route.tcl $(TOP_COMMON)" \
-	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
+	    "$$input flow/deskew_station/eco_route.tcl flow/deskew_station/route_retry.sh $(TOP_COMMON)" \
+	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb \
+	    flow/deskew_station/route_retry.sh $(TOP_BUILD)/reports/5_fix_route_pins.txt \
+	    $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
 	fi
 
 top-final: top-fix
