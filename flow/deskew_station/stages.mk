@@ -101,8 +101,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # timing repair on the routed database, one mode and corner a session, a no-op where nothing fails; each session
 # reads parasitics extracted from its input in a session apart, since extraction rewrites the wires that the
-# incremental route keeps; then the nets that the sessions touched are routed, if any session repaired; an empty
-# session list passes the routed database on as it is
+# route keeps; then, if any session repaired, every net is routed again but the clock nets that no session touched
+# (eco_route.tcl, through route_retry.sh); an empty session list passes the routed database on as it is
 TOP_ECO_SESSIONS ?= f32_TT f32_SS f16_SS scan_shift_SS f32_FF f16_FF scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
@@ -142,9 +142,10 @@ top-spot: top-eco
 # route of the whole block if any session repaired: top-L, after one round and the fresh route, still read -155.3 ps
 # and 215 slew misses in f32 SS, and the single-session fix with an incremental route stopped on DRT-1231 in top-K.
 # It is off unless sessions are named (TOP_FIX_SESSIONS="$(TOP_ECO_SESSIONS)"): run on top-L as top-M, it took f32 SS
-# setup from -155.0 to -90.2 ps and the slew misses from 211 to 169, but its fresh route routes the clock nets again,
+# setup from -155.0 to -90.2 ps and the slew misses from 211 to 169, but its route then routed the clock nets again,
 # and one leaf net of the tree came out at 139 ps of clock-pin slew (limit 60) with hold misses of 34 ps behind it
-# (runs/deskew_station_top_m.rst). With no session the spot stage's database passes on as it is.
+# (runs/deskew_station_top_m.rst). The route now keeps the clock nets that no session touched (eco_route.tcl); the
+# fix stage has not run since. With no session the spot stage's database passes on as it is.
 TOP_FIX_SESSIONS ?=
 top-fix: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
