@@ -11,10 +11,12 @@ read_kit_liberty
 # first pass on the whole die again (11 minutes, 4 markers) and was dropped; markers against a macro go to the spot
 # stage (spot.tcl) instead.
 #
-# The clock tree's wires stay as the repair sessions timed them: a clock net that no session touched keeps its wire,
-# and one that a session touched has none and is routed with the signal nets. top-M and top-N, whose route here
-# destroyed every clock wire as well, came out with a leaf net over the clock-pin slew limit (139 and 66.75 ps
-# against 60), and top-N with core_pll's port skew at 52.6 ps (limit 50).
+# A clock net that no session touched keeps its wire when the router starts, and one that a session touched has
+# none and is routed with the signal nets. top-M and top-N, whose route here destroyed every clock wire as well,
+# came out with a leaf net over the clock-pin slew limit (139 and 66.75 ps against 60), and top-N with core_pll's
+# port skew at 52.6 ps (limit 50). The router may still change a kept wire: on top-O, 91 of the 1,195 kept clock
+# nets came out with other wire shapes or entries, as the line after the route counts (a wire's shape and entry
+# counts stand for its geometry there; dbWire getLength is not readable from Tcl).
 #
 # The router can stop on a pin without an access point (DRT-1231). The wrapper in stages.mk then lists the pins that
 # it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well.
@@ -48,7 +50,7 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} continue
     if {[$net getSigType] eq "CLOCK" && [$net getName] ni $named} {
         incr kept
-        dict set clock_length [$net getName] [[$net getWire] getLength]
+        dict set clock_length [$net getName] "[[$net getWire] count]:[[$net getWire] length]"
         continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -80,10 +82,10 @@ set drc_report $reports/${stem}_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [drc_markers $drc_report]
 set changed 0
-dict for {name length} $clock_length {
+dict for {name entries} $clock_length {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [$wire getLength] != $length} { incr changed }
+    if {$wire eq "NULL" || "[$wire count]:[$wire length]" ne $entries} { incr changed }
 }
-puts "eco route: full route ended at $markers markers; $changed of the $kept kept clock nets changed length"
+puts "eco route: full route ended at $markers markers; $changed of the $kept kept clock nets changed their wires"
 check_antennas
 write_db $::env(TOP_OUTPUT)
