@@ -183,3 +183,71 @@ every net differed. Read again from the two databases by each wire's shape count
 1,195 kept clock nets came out of the route unchanged and 91 changed (some by a few entries with the same shapes,
 the delay nets of the root by more); the script now counts that way. The route thus kept most of the tree as the
 sessions left it, which the sign-off run's clocks check reads below.
+
+Final stage and sign-off
+------------------------
+
+The route left no marker, so the spot stage had nothing to do and no fix session is named: the route's output
+entered the build folder as the fix stage's output, and the final stage, the GDS and the routed picture ran with
+the committed recipes (``6_final`` 16 s, ``6_gds`` 25 s). The stage report at f32 SS:
+
+.. code-block:: text
+
+    6_final f32 SS: setup wns -171.9 ps, tns -18022.6 ps, hold wns 7.2 ps, tns 0.0 ps, 206 slew and 0 capacitance violations
+
+``signoff run signoff/deskew_station.toml -j 10 --record`` on that build (signoff 1.6d, 84 minutes, started as soon
+as the GDS existed) ends in SIGNOFF OPEN, 25 checks passing:
+
+.. code-block:: text
+
+    PASS  lvs          7 of 7 items passed, 1311 s
+    PASS  drc          3 of 3 items passed, 2322 s
+    OPEN  electrical   10 of 19 items passed, 2348 s
+            fail slew/f32/SS: 206 pins over; worst place9370/A 0.6691 ns (at most 0.32), _097514_/A1 0.6274 ns
+    OPEN  ir           0 of 2 items passed, 2354 s
+            fail drop/VDD: 4.7206 % (at most 2), 33 mV at u_deskew_engine.u_context_ram0.u_macro (181.348, 107.904)
+            fail drop/VSS: 3.5319 % (at most 2), 24.7 mV at u_deskew_engine.u_context_ram1.u_macro (201.436, 107.136)
+    OPEN  slack        56 of 63 items passed, 2356 s
+            fail setup/f32/SS: -0.17185 ns (at least 0), u_deskew_engine.u_engine_pipeline.apb_word0[11]$_DFF_P_/QN
+                 to u_deskew_engine.restart_flag[2]$_SDFF_PN0_/D; 312 of 23624 endpoints miss, by 18.03 ns in all
+            fail hold/f32/FF: -0.021091 ns (at least 0), u_octet1/lane_data[16] to slice[8].u_slice.low_word[16]$_DFFE_PP_/D;
+                 23 of 23584 endpoints miss, by 0.1599 ns in all
+    PASS  routing      6 of 6 items passed, 4190 s
+    OPEN  clocks       23 of 24 items passed, 5009 s
+            fail port_skew/f32/SS/core_pll: 0.067716 ns (at most 0.05), u_clock_root.ll_phase$_DFF_P_/CLK at 0.527,
+                 mean 0.5947; 1 of 1185 port registers over
+    SIGNOFF OPEN deskew_station (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+========================================= =========================== ===========================
+sign-off                                  top-N                       top-O
+========================================= =========================== ===========================
+setup, f32 SS                             -184.5 ps (331, 14.64 ns)   -171.9 ps (312, 18.03 ns)
+setup, f16 SS                             +78.7 ps                    +128.3 ps
+hold, FF (every mode)                     -17.2 ps                    -21.1 ps
+hold, scan_shift SS                       +5.9 ps                     +16.3 ps
+slew misses at SS                         224                         206
+clock-pin slew at TT (limit 60 ps)        66.75 ps, a fail            48.0 ps
+core_pll port skew (limit 50 ps)          52.6 ps, a fail             67.7 ps, a fail
+power at TT                               152.40 mW                   152.42 mW
+wire                                      806,169 um                  805,632 um
+========================================= =========================== ===========================
+
+Clock-pin slew passes with the untouched clock nets left wired through the route. The port skew miss is the
+``ll_phase`` register's: the typical-corner session moves it beside its port with a clock buffer of its own
+(``clkport_ll_phase``) fed from a leaf of the root net, which clocks it at 527.0 ps against the port registers'
+mean of 594.7 ps; in top-N it read 52.6 ps. The hold misses at FF are top-L's kind, from a partition output into
+a slice's register. The f32 SS setup is 12.6 ps better than top-N's and its TNS 3.4 ns worse: the worst path
+(``apb_word0[11]`` to ``restart_flag[2]``) has a register output driving 36.3 fF with 354 ps of slew and an
+``AOI211x1`` driving 25.9 fF with 381 ps, on wires of the route after the sessions.
+
+runs/signoff.csv now holds top-O's figures. Own checks on top-O (``scripts/checks.mk`` targets, the sign-off
+folder given as ``TOP_SIGNOFF``):
+
+.. code-block:: text
+
+    CHECK slvt_share PASS 7.3% 25%
+    clock_insertion deskew_station f32: ... insertion 727.8 ps at slice[8].u_slice.stage_word[107]$_DFFE_PP_/CLK, skew 187.8 ps
+    clock_insertion deskew_station f16: ... insertion 1261.6 ps ..., skew 193.5 ps
+    CHECK clock_insertion FAIL 728/1262/194/212/40ps 600/715/100/350/80ps
+    ram_drop VDD: 2.07% ...; ram_drop VSS: 2.19% ...
+    CHECK ram_drop FAIL 2.19% 2%

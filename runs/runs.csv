@@ -50,3 +50,5 @@ top-N,deskew_station,final,f32,-0.185,-14.63,-0.017,,0,,,,make signoff resumed o
 top-N,deskew_station,sign-off,all,-0.184,-14.64,-0.017,,0,70787,9849.6,,SIGNOFF FAIL with 25 checks passing; clocks fails (clock-pin slew 66.75 ps at TT on one leaf pin; core_pll port skew 52.6 ps); slack; electrical and ir open,runs/make-signoff-clean.rst
 octet-11,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS in the resumed make signoff,runs/make-signoff-clean.rst
 top-O,deskew_station,detailed route,f32,-0.121,,-0.055,,0,,,,0 markers after ten passes in 103.5 minutes at eight threads; f32 SS reading of the routed database before repair with 1513 slew or capacitance misses (top-N -0.167 and 1153),runs/deskew_station_top_o.rst
+top-O,deskew_station,final,f32,-0.172,-18.02,0.007,,0,,,,repair sessions without an incremental global route then the route keeping untouched clock nets (0 markers after nine passes in 117 minutes; 1104 of 1195 kept clock nets unchanged); 206 slew misses at SS,runs/deskew_station_top_o.rst
+top-O,deskew_station,sign-off,all,-0.172,-18.03,-0.021,,0,70734,9851.7,,SIGNOFF OPEN with 25 checks passing; clock-pin slew passes (48.0 ps); core_pll port skew 67.7 ps at the ll_phase register; slack; electrical and ir open,runs/deskew_station_top_o.rst

@@ -20,22 +20,25 @@ those of 42427ad; the top's `signoff run` was started by hand as soon as its GDS
 reports. The partition came out with octet-09's figures and its `signoff run` ends in SIGNOFF PASS each time
 (octet-10, octet-11).
 
-The top `deskew_station` is not signed off. The layout that the committed flow builds, top-N (the committed grid),
-ends in SIGNOFF FAIL: clocks fails on one leaf pin's clock slew (66.75 ps at TT, limit 60) and on core_pll port skew
-(52.6 ps, limit 50), and slack, electrical and IR miss (setup -184.5 ps in f32 SS, hold -17.2 ps at FF, 224 slew
-misses, drop 4.72% / 3.53%), each with its pending row; its figures are in runs/signoff.csv. The best layout so far
-is top-L (runs/deskew_station_top_l.rst): top-G's routed database (flow at commit cf846fb) with the repair sessions
-of commit b3d50e3 and the route of commit 2bbc918, on top-G's grid. Its complete `signoff run --record` (flow and
-configuration at commit b14110b, figures in commit 11dde79) ends in SIGNOFF OPEN: 26 checks pass, among them
-routing, LVS, DRC and clocks, and slack, electrical and IR miss. A second round of repair sessions with a fresh route
-(top-M, runs/deskew_station_top_m.rst) took setup from -155.0 to -90.2 ps but routed one clock leaf net to 139 ps of
-clock-pin slew, and the same full route after the first round gave top-N its clock miss, so the route after the
-repair sessions has to keep the tree's wires. The hold sessions at FF were found to put delay cells on paths that
-are critical at SS; with the late data derate at 2.0 while hold is repaired at FF (top-O,
-runs/deskew_station_top_o.rst, commit 5abf914), f32 SS setup reads -4.6 ps after the hold sessions (top-N -178.9 ps)
-and -12.8 ps after global route and repair (top-N -85.2 ps, TNS -0.03 ns against -7.50 ns). top-O has not been
-routed through sign-off. Top figures below come from top-L unless the row says otherwise, with top-N's beside them.
-The SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is
+The top `deskew_station` is not signed off. The layout that the committed flow builds is now top-O
+(runs/deskew_station_top_o.rst): top-N's placement and tree, the hold sessions with the late data derate at 2.0
+while hold is repaired at FF (commit 5abf914), and the repair sessions and their route of commit b16f2c5, which keep
+no incremental global route open and leave the clock nets that no session touched wired for the router (1,104 of
+1,195 came out unchanged). It was built stage by stage in a scratch folder with the committed stage scripts, not by
+one `make signoff`. Its complete `signoff run --record` (layout from the flow of commit b16f2c5, figures in
+runs/signoff.csv) ends in SIGNOFF OPEN: 25 checks pass, among them routing, LVS and DRC, and clock-pin slew passes
+(48.0 ps, limit 60); core_pll port skew (67.7 ps at the `ll_phase` register, limit 50), setup -171.9 ps in f32 SS
+(312 endpoints, 18.03 ns in all), hold -21.1 ps at FF from `u_octet1/lane_data[16]` into slice 8, 206 slew misses at
+SS and drop 4.72% / 3.53% miss, each with its pending row. top-N, the make signoff run of the earlier flow
+(runs/make-signoff-clean.rst), ended in SIGNOFF FAIL with setup -184.5 ps, hold -17.2 ps, 224 slew misses and a
+clocks fail. The best setup so far is still top-L's (runs/deskew_station_top_l.rst: top-G's routed database with the
+repair sessions of commit b3d50e3 and the route of commit 2bbc918, SIGNOFF OPEN with setup -155.0 ps, hold -10.0 ps,
+211 slew misses); a second round of repair sessions on it (top-M) took setup to -90.2 ps but routed one clock leaf
+net to 139 ps of clock-pin slew. On top-O the repair sessions reach +20.2 ps of f32 SS setup on their estimates, and
+the route after them, which routes every signal net again, gives -171.9 ps: the worst path's register output and one
+gate drive 36 and 26 fF with 354 and 381 ps of slew, on wires of the route after the sessions, which no session
+timed. Top figures below come from top-L unless the row says otherwise, with top-O's and top-N's beside them. The
+SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is
 declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or
 a failing test.
 
@@ -45,21 +48,21 @@ a failing test.
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
 | Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
 | Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
-| Setup and hold, top, every mode and corner | met | setup -155.0 ps in f32 SS (116 endpoints, 4.46 ns in all), one scan output 20.0 ps late; f16 setup met (+113.3 ps). Hold -10.0 ps at FF in every mode on 13 endpoints from a partition output into the slices; scan_shift hold met at SS (top-K: setup -1,008.2 ps, hold -323.9 ps; top-M: setup -90.2 ps, hold -33.9 ps). top-N: setup -184.5 ps in f32 SS (331 endpoints, 14.64 ns in all), hold -17.2 ps at FF from a scan input into `u_octet3`, scan_shift hold -8.5 ps at FF | top-L sign-off run; top-N sign-off run |
-| Top routing | no marker, no short | none: routing, LVS and DRC pass (top-N the same) | top-L and top-N sign-off runs |
-| Clock-pin slew at TT, top | at most 60 ps | 46.0 ps (top-M: 139.3 ps on one leaf net, a fail; top-N: 66.75 ps on one leaf pin, a fail) | top-L sign-off run (clocks pass); top-N sign-off run (clocks fail) |
-| Port skew, top | 5% of the period | passes in every mode and corner: core_pll 48.2 ps at most (limit 50, f32 SS); scan_clk 105.9 ps (limit 500). top-N: core_pll 52.6 ps in f32 SS at the `ll_phase` register, a fail | top-L sign-off run; top-N sign-off run |
-| Top power | reported only | 152.4 mW at TT, the RAMs at their Liberty power (top-N 152.4 mW) | top-L and top-N sign-off runs |
+| Setup and hold, top, every mode and corner | met | setup -155.0 ps in f32 SS (116 endpoints, 4.46 ns in all), one scan output 20.0 ps late; f16 setup met (+113.3 ps). Hold -10.0 ps at FF in every mode on 13 endpoints from a partition output into the slices; scan_shift hold met at SS (top-K: setup -1,008.2 ps, hold -323.9 ps; top-M: setup -90.2 ps, hold -33.9 ps). top-N: setup -184.5 ps in f32 SS (331 endpoints, 14.64 ns in all), hold -17.2 ps at FF from a scan input into `u_octet3`, scan_shift hold -8.5 ps at FF. top-O: setup -171.9 ps in f32 SS (312 endpoints, 18.03 ns in all), f16 setup +128.3 ps; hold -21.1 ps at FF in every mode from `u_octet1/lane_data[16]` into slice 8 (23 endpoints in f32), met at SS | top-L sign-off run; top-N and top-O sign-off runs |
+| Top routing | no marker, no short | none: routing, LVS and DRC pass (top-N and top-O the same) | top-L, top-N and top-O sign-off runs |
+| Clock-pin slew at TT, top | at most 60 ps | 46.0 ps (top-M: 139.3 ps on one leaf net, a fail; top-N: 66.75 ps on one leaf pin, a fail; top-O: 48.0 ps) | top-L sign-off run (clocks pass); top-N sign-off run (clocks fail); top-O sign-off run (slew passes) |
+| Port skew, top | 5% of the period | passes in every mode and corner: core_pll 48.2 ps at most (limit 50, f32 SS); scan_clk 105.9 ps (limit 500). top-N: core_pll 52.6 ps in f32 SS at the `ll_phase` register, a fail; top-O: 67.7 ps at the same register, clocked early on a buffer of its own, a fail | top-L sign-off run; top-N and top-O sign-off runs |
+| Top power | reported only | 152.4 mW at TT, the RAMs at their Liberty power (top-N and top-O 152.4 mW) | top-L, top-N and top-O sign-off runs |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest). top-N: 710 ps and 1,328 ps, skew 197 ps; pclk 212 ps, skew 40 ps | `make clock-insertion` on top-L and top-N |
-| SLVT share | at most 25% | 7.3% partition, 3.0% top (top-N 2.9%) | `make slvt-share` on octet-09, top-L and top-N |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest). top-N: 710 ps and 1,328 ps, skew 197 ps; top-O: 727.8 ps and 1,261.6 ps, skew 187.8 and 193.5 ps; pclk 212 ps, skew 40 ps | `make clock-insertion` on top-L, top-N and top-O |
+| SLVT share | at most 25% | 7.3% partition, 3.0% top (top-N and top-O 2.9%) | `make slvt-share` on octet-09, top-L, top-N and top-O |
 | Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW; partition 2.2%, top's own logic 6.9%); top-J 3.9% | `make idle-power` on top-N and octet-09, its last run resumed alone (runs/make-signoff-clean.rst); on top-J; not run on top-K, top-L or top-M |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N on the committed grid, final database: 4.72% / 3.53% and 2.07% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N sign-off run and `make ram-drop` on top-N (runs/make-signoff-clean.rst) |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N and top-O on the committed grid, final database: 4.72% / 3.53% and 2.07% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N sign-off run and `make ram-drop` on top-N (runs/make-signoff-clean.rst) and top-O |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 70,966 placed (top-N 70,787) | top-L sign-off run; `make slvt-share` on top-N |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 70,966 placed (top-N 70,787, top-O 70,734) | top-L sign-off run; `make slvt-share` on top-N and top-O |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage (octet-09, top-L, top-N) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | sign-off mutants (octet-09, top-L, top-N); survivors in doc/verification.rst |
 | Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on octet-09, top-L and top-N |
@@ -76,31 +79,33 @@ doc/verification.rst); on top-L, flat timing agrees with sign-off's setup, scan 
 `ram-drop` and `clock-insertion` fail (above). On top-N, SLVT share, scan shift, the four-state reset check and
 latency pass, and `ram-drop`, `clock-insertion` and utilization fail; flat timing reads setup -184.5 ps in f32 SS,
 as sign-off does, and hold -8.5 ps at FF inside a slice's scan path. Idle power passes on top-N (4.0%) and passed on
-top-J (3.9%); it was not run on top-K, top-L or top-M.
+top-J (3.9%); it was not run on top-K, top-L, top-M or top-O. On top-O, 25 sign-off checks pass, the same as on
+top-L less clocks (port skew), and SLVT share passes (2.9%); `clock-insertion` and `ram-drop` fail (above); flat
+timing, utilization, clock slew, scan shift and the reset check had not finished on top-O when this was written.
 
 Open (each in signoff/pending with its figure):
 
-- Top timing (top-L): setup -155.0 ps in f32 SS on 116 endpoints, the worst from a slice's write pointer to the read
-  scheduler, and one scan output 20.0 ps late; hold -10.0 ps at FF in every mode on 13 endpoints from
-  `u_octet1/lane_data` into the slices. top-N, from the committed flow: setup -184.5 ps on 331 endpoints, the worst
-  into the context RAMs' read address and write data, and hold -17.2 ps at FF.
-- The hold repair at FF put delay cells on paths that are critical at SS, since a hold session times setup at its
-  own corner only: in top-N three delay cells added 288 ps at SS to a context RAM's write data. With the late data
-  derate at 2.0 while hold is repaired at FF (commit 5abf914), top-O reads f32 SS setup -4.6 ps after the hold
-  sessions and -12.8 ps after global route and repair, against top-N's -178.9 and -85.2 ps
-  (runs/deskew_station_top_o.rst). top-O's detailed route ended at 0 markers, and its routed database reads -120.6
-  ps before repair (top-N -166.5 ps) with 1,513 slew or capacitance misses (1,153); its worst path now starts 105 ps
-  late on the tree. The repair sessions on the routed database, their route, the final stage and sign-off have not
-  run on top-O.
-- Top electrical (top-L): 211 slew misses at SS, the worst 0.81 ns, and one capacitance miss of 0.7 fF; top-N 224,
-  the worst 0.65 ns at the PLL clock gate's scan enable. top-K's misses came from repair nets routed on the detoured
-  guides of the sessions' incremental global routes (runs/deskew_station_top_k.rst); the route script's fresh global
-  route of every net took setup from -1,008.2 to -155.0 ps and the slew misses from 578 to 211.
-- Top clocks (top-N): the route after the repair sessions destroys and routes every signal wire, the tree's
-  included. top-L's came out within the limits; top-N's left one leaf pin at 66.75 ps of clock-pin slew (limit 60)
-  and core_pll port skew at 52.6 ps (limit 50), and top-M's second round one leaf net at 139.3 ps. The route has to
-  keep the tree's wires, and the fix stage (a second round of the repair sessions, which took top-L's setup to -90.2
-  ps in top-M) stays off in the committed flow (`TOP_FIX_SESSIONS` names its sessions) until it does.
+- Top timing (top-O, the committed flow): setup -171.9 ps in f32 SS on 312 endpoints, the worst inside the engine
+  from `apb_word0[11]` to `restart_flag[2]`, and hold -21.1 ps at FF in every mode from `u_octet1/lane_data[16]`
+  into slice 8. The repair sessions reach +20.2 ps on their estimates, and the route after them routes every
+  signal net again, so the sessions' repairs meet other wires: on the worst path a register output and one gate
+  drive 36 and 26 fF with 354 and 381 ps of slew. The path loses about 34 ps to the clock, 16 ps of it skew
+  (runs/deskew_station_top_o.rst). Next: a route that keeps the untouched signal nets' wires as well (the DRT-1231
+  retry of `route_retry.sh` is there for it), or the fix stage's second round of sessions after the route, which
+  took top-L from -155.0 to -90.2 ps in top-M. top-L: -155.0 ps on 116 endpoints and hold -10.0 ps; top-N: -184.5
+  ps on 331 endpoints and hold -17.2 ps.
+- The hold repair at FF no longer puts delay cells on paths that are critical at SS: with the late data derate at
+  2.0 while hold is repaired at FF (commit 5abf914), top-O read f32 SS setup -4.6 ps after the hold sessions and
+  -12.8 ps after global route and repair, against top-N's -178.9 and -85.2 ps. The gain shrank to 46 ps once
+  routed, and to 12.6 ps at sign-off.
+- Top electrical (top-O): 206 slew misses at SS, the worst 0.67 ns at `place9370/A` (a buffer on a partition
+  output), no capacitance miss; top-L 211, top-N 224. The sessions repair slew on the wires that they read, and the
+  route after them routes those nets again.
+- Top clocks (top-O): clock-pin slew now passes (48.0 ps at TT, limit 60; top-N 66.75 ps), with the untouched
+  clock nets left wired through the route. core_pll port skew fails at 67.7 ps (limit 50) at the `ll_phase`
+  register, which the typical-corner session moves beside its port on a clock buffer of its own fed from a leaf of
+  the root, 67.7 ps before the port registers' mean. The fix stage stays off in the committed flow
+  (`TOP_FIX_SESSIONS` names its sessions) and has not run since the route keeps clock nets.
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
   refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database: the power and ir checks
@@ -108,7 +113,8 @@ Open (each in signoff/pending with its figure):
   figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and reads 2.56% / 3.29% on
   top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7 over the RAMs), gives
   2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at `u_octet0`'s VSS pin, and 4.72% /
-  3.53% in sign-off's check, worst at the context RAMs (runs/make-signoff-clean.rst). Both still miss 2.0%.
+  3.53% in sign-off's check, worst at the context RAMs (runs/make-signoff-clean.rst); top-O reads the same. Both still
+  miss 2.0%.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the top
   (24.7% against 52%), set by the RAM row.
 - `make signoff` ran through only in two parts on one build folder, stopped once by hand and resumed; by its stage
