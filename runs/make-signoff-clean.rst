@@ -189,7 +189,7 @@ session. Every stage that it ran below had read its scripts before any of them c
   19, 10 and 0 over ten passes; 806,168 um of wire and 944,384 vias.
 - Spot stage: no net against a macro among the markers (6 s). Fix stage: no session named, so the spot stage's
   database passed on. Final stage 15 s (535,318 fillers), GDS 25 s, picture 12 s
-  (``doc/figures/deskew_station_routed.png``, top-N).
+  (``doc/figures/deskew_station_routed.png``, which showed top-N until top-O's run replaced it).
 - Stage reports of the final database, 412 to 523 s each:
 
   .. code-block:: text
