@@ -251,3 +251,19 @@ folder given as ``TOP_SIGNOFF``):
     CHECK clock_insertion FAIL 728/1262/194/212/40ps 600/715/100/350/80ps
     ram_drop VDD: 2.07% ...; ram_drop VSS: 2.19% ...
     CHECK ram_drop FAIL 2.19% 2%
+    flat_timing f32 SS (max RC): setup WNS -171.9 ps TNS -18275.5 ps at u_deskew_engine.restart_flag[2]$_SDFF_PN0_/D
+    flat_timing f32 FF (min RC): hold WNS -17.6 ps TNS -57.7 ps at slice[8].u_slice.stage_word[107]$_DFFE_PP_/SI
+    flat_timing scan_shift SS / FF: hold WNS 34.3 / 10.3 ps
+    CHECK flat_timing FAIL -171.9ps 0ps
+    CHECK utilization FAIL -27.3pt +-5pt
+    CHECK clock_slew PASS n/a none
+    CHECK scan_shift_sim PASS 0mismatches/164chains/0untraced 0mismatches/0untraced
+    CHECK reset_xcheck PASS 0unknown 0unknown
+    CHECK latency PASS 14.87cycles 24cycles
+
+Idle power was not run on top-O.
+
+The drop check was tried again on top-O's final database with the requirements' RAM powers as adders below zero
+(-0.40 mW for each 64x64 RAM, -4.01 mW for each 32x46 RAM; ``signoff validate`` passes them) in a run of its own
+(``--only ir``): it stops after 603 s with 'power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a
+power above zero', as on top-N, so the ir row stays a ``tool:`` row.

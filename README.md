@@ -80,8 +80,10 @@ doc/verification.rst); on top-L, flat timing agrees with sign-off's setup, scan 
 latency pass, and `ram-drop`, `clock-insertion` and utilization fail; flat timing reads setup -184.5 ps in f32 SS,
 as sign-off does, and hold -8.5 ps at FF inside a slice's scan path. Idle power passes on top-N (4.0%) and passed on
 top-J (3.9%); it was not run on top-K, top-L, top-M or top-O. On top-O, 25 sign-off checks pass, the same as on
-top-L less clocks (port skew), and SLVT share passes (2.9%); `clock-insertion` and `ram-drop` fail (above); flat
-timing, utilization, clock slew, scan shift and the reset check had not finished on top-O when this was written.
+top-L less clocks (port skew), and SLVT share passes (2.9%); `clock-insertion`, `ram-drop` and utilization fail
+(above); flat timing reads setup -171.9 ps in f32 SS, as sign-off does, and hold -17.6 ps at FF inside a slice's
+scan path; clock slew passes, with no clock-slew limit in the SDC; scan shift (164 chains, 0 mismatched bits) and
+the four-state reset check pass.
 
 Open (each in signoff/pending with its figure):
 
@@ -108,8 +110,8 @@ Open (each in signoff/pending with its figure):
   (`TOP_FIX_SESSIONS` names its sessions) and has not run since the route keeps clock nets.
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
-  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database: the power and ir checks
-  stop at run time, although `signoff validate` passes the adders), so its drop check takes the RAMs above those
+  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and on top-O's final
+  database: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes the RAMs above those
   figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and reads 2.56% / 3.29% on
   top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7 over the RAMs), gives
   2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at `u_octet0`'s VSS pin, and 4.72% /
