@@ -111,12 +111,12 @@ Open (each in signoff/pending with its figure):
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
   refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and on top-O's final
-  database: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes the RAMs above those
-  figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and reads 2.56% / 3.29% on
-  top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7 over the RAMs), gives
-  2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at `u_octet0`'s VSS pin, and 4.72% /
-  3.53% in sign-off's check, worst at the context RAMs (runs/make-signoff-clean.rst); top-O reads the same. Both still
-  miss 2.0%.
+  database: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes
+  the RAMs above those figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and
+  reads 2.56% / 3.29% on top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7
+  over the RAMs), gives 2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at
+  `u_octet0`'s VSS pin, and 4.72% / 3.53% in sign-off's check, worst at the context RAMs
+  (runs/make-signoff-clean.rst); top-O reads the same. Both still miss 2.0%.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the top
   (24.7% against 52%), set by the RAM row.
 - `make signoff` ran through only in two parts on one build folder, stopped once by hand and resumed; by its stage
