@@ -103,6 +103,15 @@ proc clock_eco_port_distance {register port} {
     return [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / [$block getDbUnitsPerMicron]}]
 }
 
+# whether the register is already on a clock buffer of its own (a second session must not move it again: top-O's
+# ll_phase stands 72.9 um from its port beside the port's buffer)
+proc clock_eco_port_moved {register} {
+    set flop [[ord::get_db_block] findInst $register]
+    if {$flop eq "NULL"} { error "clock eco: no register $register" }
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match clkport_* [[$driver getInst] getName]]}]
+}
+
 proc clock_eco_port_flop {register port} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -155,4 +164,113 @@ proc clock_eco_port_flop {register port} {
     puts [format "clock eco: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um beside %s, with the %d cells of its route" \
         $register [expr {double([lindex $old 0]) / $dbu}] [expr {double([lindex $old 1]) / $dbu}] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$port_buffer getName] [llength $kept]]
+}
+
+# core_pll's one port register, ll_phase, is judged in two modes against two means (sign-off's port skew, at most
+# 50 ps): in f32 core_pll clocks the datapath, and its mean arrival was 594.7 ps at SS on top-O; in f16 it clocks
+# only the clock root's twelve registers (mean 479.7 ps), which hang on a tree of their own (core_pll_clk_regs)
+# at 475.6 ps. With the means 115 ps apart, no arrival of ll_phase lies within 50 ps of both: top-O read 67.7 ps in
+# f32 SS with ll_phase at 527.0 ps. So the root registers' tree is delayed ahead of its first buffer, which moves the
+# f16 mean and ll_phase together, and ll_phase's own clock buffer takes its clock from that tree's root net rather
+# than from a leaf, one buffer earlier, so that it stays near the root registers. Delay stages are added until the
+# f32 figure, the datapath's mean less ll_phase's arrival, is within the target at this session's corner; the f16
+# figure is ll_phase's arrival less the mean of the twelve registers. Both are printed. The root registers' own
+# paths (the divider, the select and settle registers, the request synchronizers) move with their clock, and the
+# divided clock with the divider.
+proc clock_eco_port_arrivals {register} {
+    set block [ord::get_db_block]
+    set flop [$block findInst $register]
+    set port_net [[$flop findITerm CLK] getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    if {![string match clkport_* [$buffer getName]]} { error "clock eco: $register has no clock buffer of its own" }
+    set leaf [[$buffer findITerm A] getNet]
+    # the tree's root net, as the tree step names it
+    set root [$block findNet clknet_0_core_pll_clk_regs]
+    if {$root eq "NULL"} { error "clock eco: no net clknet_0_core_pll_clk_regs" }
+    set tree_driver [[$root getFirstOutput] getInst]
+    # every register clock pin below the tree's root net
+    set pins {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set mterm [[$iterm getMTerm] getName]
+                if {$mterm eq "CLK" && [[$inst getMaster] isSequential]} {
+                    lappend pins "[$inst getName]/CLK"
+                } elseif {$mterm eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    # arrivals as the constraints' mean_clock_arrival measures them (no derate), at this session's corner
+    lassign [::clock_arrival::measure core_pll] name latencies means
+    if {[dict size $means] != 1} { error "clock eco: core_pll has no propagated arrivals at one corner" }
+    set corner [lindex [dict keys $means] 0]
+    set times {}
+    dict for {pin corners} $latencies { dict set times [string map {\\ {}} [sta::get_full_name $pin]] [sta::time_sta_ui [dict get $corners $corner]] }
+    set sum 0.0
+    foreach pin [string map {\\ {}} $pins] {
+        if {![dict exists $times $pin]} { error "clock eco: no core_pll arrival at $pin" }
+        set sum [expr {$sum + [dict get $times $pin]}]
+    }
+    return [dict create root $root tree_driver $tree_driver buffer $buffer leaf $leaf own [dict get $times [string map {\\ {}} "$register/CLK"]] \
+        root_mean [expr {$sum / [llength $pins]}] registers [llength $pins] datapath [sta::time_sta_ui [dict get $means $corner]]]
+}
+
+proc clock_eco_port_figures {arrivals} {
+    set f32 [expr {[dict get $arrivals datapath] - [dict get $arrivals own]}]
+    set f16 [expr {[dict get $arrivals own] - [dict get $arrivals root_mean]}]
+    return [list $f32 $f16]
+}
+
+proc clock_eco_port_balance {register target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [clock_eco_port_arrivals $register]
+    lassign [clock_eco_port_figures $arrivals] f32 f16
+    puts [format "clock eco: %s at %.1f ps, datapath mean %.1f ps, root registers' mean %.1f ps (%d): f32 %.1f ps,\
+        f16 %.1f ps" $register [dict get $arrivals own] [dict get $arrivals datapath] [dict get $arrivals root_mean] \
+        [dict get $arrivals registers] $f32 $f16]
+    if {$f32 <= $target && abs($f16) <= $target} { return 0 }
+    set changed {}
+    # ll_phase's buffer onto the tree's root net
+    set buffer [dict get $arrivals buffer]
+    set root [dict get $arrivals root]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $root} {
+        set leaf [$input getNet]
+        $input disconnect
+        $input connect $root
+        lappend changed $leaf $root
+        puts "clock eco: [$buffer getName] now fed from [$root getName]"
+    }
+    # delay stages ahead of the tree's first buffer, beside it
+    set driver [dict get $arrivals tree_driver]
+    set stages 0
+    while {$stages < 8} {
+        set arrivals [clock_eco_port_arrivals $register]
+        lassign [clock_eco_port_figures $arrivals] f32 f16
+        if {$f32 <= $target} break
+        set pin [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        set name "clkroot_delay_[incr stages]"
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$pin getNet] getName] \
+            -load_pins [get_pins "[$driver getName]/A"] \
+            -location [list [expr {double($x) / $dbu - 1.5 * $stages}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        # the new stage now drives the old first stage's input
+        set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set arrivals [clock_eco_port_arrivals $register]
+    lassign [clock_eco_port_figures $arrivals] f32 f16
+    puts [format "clock eco: %d delay stages ahead of the root registers' tree: %s at %.1f ps, f32 %.1f ps, f16\
+        %.1f ps" $stages $register [dict get $arrivals own] $f32 $f16]
+    return 1
 }

@@ -40,7 +40,17 @@ if {$clock_session} {
     source flow/deskew_station/clock_eco.tcl
     set clock_over [clock_eco_report before 60]
     set port_distance [clock_eco_port_distance {u_clock_root.ll_phase$_DFF_P_} ll_phase]
-    puts [format "clock eco: ll_phase register %.1f um from its port" $port_distance]
+    set port_moved [clock_eco_port_moved {u_clock_root.ll_phase$_DFF_P_}]
+    puts [format "clock eco: ll_phase register %.1f um from its port%s" $port_distance \
+        [expr {$port_moved ? ", on a clock buffer of its own" : ""}]]
+    # core_pll's port skew in f32 and f16 (clock_eco_port_balance), 25 ps at TT for sign-off's 50 at SS: the slow
+    # corner's clock delays are 1.32 times these on top-O
+    set port_target 25
+    set port_balanced 0
+    if {$port_moved} {
+        lassign [clock_eco_port_figures [clock_eco_port_arrivals {u_clock_root.ll_phase$_DFF_P_}]] port_f32 port_f16
+        set port_balanced [expr {$port_f32 <= $port_target && abs($port_f16) <= $port_target}]
+    }
 }
 
 # A tie net whose pins lie apart is split by group (ties.tcl): a single tie-high cell drove 1,037 pins across the
@@ -52,7 +62,7 @@ set shared_ties [llength [tie_nets_to_split 16 20]]
 # A clean database is passed on as it was read. A repaired one keeps its new and touched nets unrouted for the route
 # after the last session.
 if {$clock_session} {
-    set clean [expr {$clock_over == 0 && $port_distance < 40}]
+    set clean [expr {$clock_over == 0 && $port_moved && $port_balanced}]
 } else {
     set clean [expr {$setup >= 0 && $hold >= 0 && $electrical == 0}]
 }
@@ -94,7 +104,8 @@ remove_fillers
 if {$shared_ties > 0} { split_tie_nets 16 20 }
 
 if {$clock_session} {
-    if {$port_distance >= 40} { clock_eco_port_flop {u_clock_root.ll_phase$_DFF_P_} ll_phase }
+    if {!$port_moved && $port_distance >= 40} { clock_eco_port_flop {u_clock_root.ll_phase$_DFF_P_} ll_phase }
+    clock_eco_port_balance {u_clock_root.ll_phase$_DFF_P_} $port_target
     clock_eco_repair 52
     clock_eco_report after 60
 } else {

@@ -3,20 +3,20 @@ source flow/common/kit.tcl
 read_db $::env(TOP_INPUT)
 read_kit_liberty
 
-# The repair sessions leave their new and touched nets unrouted (up to top-O's f32 TT session, with guides from an
-# incremental global route of their own). top-I began with an incremental route of those nets and stopped in its third pass on a pin that the ECO had not
-# touched (DRT-1231), then routed every net again; top-H's full route on the kept guides ended at 31 markers after
-# six passes. So every other wire is destroyed and the block routed again, with passes enough to converge (top-J:
-# 2 markers after 19 passes in 80 minutes, top-K 0 after 10 in 66). A second, incremental call on what was left spent its
-# first pass on the whole die again (11 minutes, 4 markers) and was dropped; markers against a macro go to the spot
-# stage (spot.tcl) instead.
+# The repair sessions leave their new and touched nets unrouted. Until top-O every other signal wire was destroyed
+# here and the block routed again (top-J: 2 markers after 19 passes in 80 minutes, top-K 0 after 10 in 66, top-O 0
+# after 9 in 117), since top-I, which began with a route of those nets alone, stopped in its third pass on a pin that
+# the repairs had not touched (DRT-1231); the wrapper in stages.mk now retries on that stop. top-H's full route on
+# kept guides ended at 31 markers after six passes, and a second call on what was left spent its first pass on the
+# whole die again (11 minutes, 4 markers), so markers against a macro go to the spot stage (spot.tcl) instead.
 #
-# A clock net that no session touched keeps its wire when the router starts, and one that a session touched has
-# none and is routed with the signal nets. top-M and top-N, whose route here destroyed every clock wire as well,
-# came out with a leaf net over the clock-pin slew limit (139 and 66.75 ps against 60), and top-N with core_pll's
-# port skew at 52.6 ps (limit 50). The router may still change a kept wire: on top-O, 91 of the 1,195 kept clock
-# nets came out with other wire shapes or entries, as the line after the route counts (a wire's shape and entry
-# counts stand for its geometry there; dbWire getLength is not readable from Tcl).
+# A net that no session touched keeps its wire when the router starts, and one that a session touched has none and
+# is routed afresh. The sessions repair against the extracted routed wires, and top-O, whose route here destroyed
+# every untouched signal wire (clock wires were kept), came out at -171.9 ps of f32 SS setup after its sessions had
+# reached +20.2 ps on their estimates. top-M and top-N, which destroyed the clock wires as well, came out with a leaf
+# net over the clock-pin slew limit (139 and 66.75 ps against 60). The router may still change a kept wire: on top-O,
+# 91 of the 1,195 kept clock nets came out with other wire shapes or entries, as the line after the route counts (a
+# wire's shape and entry counts stand for its geometry there; dbWire getLength is not readable from Tcl).
 #
 # The router can stop on a pin without an access point (DRT-1231). The wrapper in stages.mk then lists the pins that
 # it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well.
@@ -38,9 +38,25 @@ if {[info exists ::env(TOP_ROUTE_PINS)] && [file exists $::env(TOP_ROUTE_PINS)]}
     }
     close $file
 }
+# Scan-enable nets are routed afresh as well: top-P, which kept them, stopped twice in the router's third pass on
+# DRT-1231 at a slice register's scan-enable pin (slice[11] stage_word[48], then slice[3] stage_word[16]), although
+# each pin had an access point when pin_access ran alone on the same database. Those nets are constant in the
+# functional modes.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend named [$net getName]
+            break
+        }
+    }
+}
+set fresh [dict create]
+foreach name $named { dict set fresh $name 1 }
 set unrouted 0
 set kept 0
-set clock_length {}
+set kept_clock 0
+set wire_shape {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
@@ -48,14 +64,16 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $named} {
+    if {![dict exists $fresh [$net getName]]} {
         incr kept
-        dict set clock_length [$net getName] "[[$net getWire] count]:[[$net getWire] length]"
+        if {[$net getSigType] eq "CLOCK"} { incr kept_clock }
+        dict set wire_shape [$net getName] [list [$net getSigType] "[[$net getWire] count]:[[$net getWire] length]"]
         continue
     }
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco route: $unrouted nets without wires, $kept clock nets keep their wires, [llength $named] nets named by the router"
+puts "eco route: $unrouted nets without wires, $kept nets keep their wires ($kept_clock clock nets),\
+    [dict size $fresh] nets named by the router or on scan-enable pins"
 
 proc drc_markers {report} {
     set count 0
@@ -82,10 +100,15 @@ set drc_report $reports/${stem}_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [drc_markers $drc_report]
 set changed 0
-dict for {name entries} $clock_length {
+set changed_clock 0
+dict for {name kept_wire} $wire_shape {
     set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || "[$wire count]:[$wire length]" ne $entries} { incr changed }
+    if {$wire eq "NULL" || "[$wire count]:[$wire length]" ne [lindex $kept_wire 1]} {
+        incr changed
+        if {[lindex $kept_wire 0] eq "CLOCK"} { incr changed_clock }
+    }
 }
-puts "eco route: full route ended at $markers markers; $changed of the $kept kept clock nets changed their wires"
+puts "eco route: route ended at $markers markers; $changed of the $kept kept nets changed their wires\
+    ($changed_clock of the $kept_clock clock nets)"
 check_antennas
 write_db $::env(TOP_OUTPUT)
