@@ -52,3 +52,4 @@ octet-11,lane_octet,sign-off,all,0.124,,0.005,0,0,,,,SIGNOFF PASS in the resumed
 top-O,deskew_station,detailed route,f32,-0.121,,-0.055,,0,,,,0 markers after ten passes in 103.5 minutes at eight threads; f32 SS reading of the routed database before repair with 1513 slew or capacitance misses (top-N -0.167 and 1153),runs/deskew_station_top_o.rst
 top-O,deskew_station,final,f32,-0.172,-18.02,0.007,,0,,,,repair sessions without an incremental global route then the route keeping untouched clock nets (0 markers after nine passes in 117 minutes; 1104 of 1195 kept clock nets unchanged); 206 slew misses at SS,runs/deskew_station_top_o.rst
 top-O,deskew_station,sign-off,all,-0.172,-18.03,-0.021,,0,70734,9851.7,,SIGNOFF OPEN with 25 checks passing; clock-pin slew passes (48.0 ps); core_pll port skew 67.7 ps at the ll_phase register; slack; electrical and ir open,runs/deskew_station_top_o.rst
+top-P,deskew_station,detailed route,f32,,,,,,,,,route after top-O's sessions and a second f32 TT session (port balance) keeping every untouched wire: three attempts stopped in the third pass on DRT-1231 at slice scan pins (SE; SE; SI) after 1887 / 1928 / 2794 markers in the second pass; no final database,runs/deskew_station_top_p.rst

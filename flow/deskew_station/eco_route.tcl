@@ -3,20 +3,23 @@ source flow/common/kit.tcl
 read_db $::env(TOP_INPUT)
 read_kit_liberty
 
-# The repair sessions leave their new and touched nets unrouted. Until top-O every other signal wire was destroyed
-# here and the block routed again (top-J: 2 markers after 19 passes in 80 minutes, top-K 0 after 10 in 66, top-O 0
-# after 9 in 117), since top-I, which began with a route of those nets alone, stopped in its third pass on a pin that
-# the repairs had not touched (DRT-1231); the wrapper in stages.mk now retries on that stop. top-H's full route on
-# kept guides ended at 31 markers after six passes, and a second call on what was left spent its first pass on the
-# whole die again (11 minutes, 4 markers), so markers against a macro go to the spot stage (spot.tcl) instead.
+# The repair sessions leave their new and touched nets unrouted. By default (TOP_ROUTE_KEEP=clock) every other
+# signal wire is destroyed here and the block routed again (top-J: 2 markers after 19 passes in 80 minutes, top-K 0
+# after 10 in 66, top-O 0 after 9 in 117), and a clock net that no session touched keeps its wire: top-M and top-N,
+# which destroyed the clock wires as well, came out with a leaf net over the clock-pin slew limit (139 and 66.75 ps
+# against 60). The router may still change a kept wire: on top-O, 91 of the 1,195 kept clock nets came out with
+# other wire shapes or entries, as the line after the route counts (a wire's shape and entry counts stand for its
+# geometry there; dbWire getLength is not readable from Tcl).
 #
-# A net that no session touched keeps its wire when the router starts, and one that a session touched has none and
-# is routed afresh. The sessions repair against the extracted routed wires, and top-O, whose route here destroyed
-# every untouched signal wire (clock wires were kept), came out at -171.9 ps of f32 SS setup after its sessions had
-# reached +20.2 ps on their estimates. top-M and top-N, which destroyed the clock wires as well, came out with a leaf
-# net over the clock-pin slew limit (139 and 66.75 ps against 60). The router may still change a kept wire: on top-O,
-# 91 of the 1,195 kept clock nets came out with other wire shapes or entries, as the line after the route counts (a
-# wire's shape and entry counts stand for its geometry there; dbWire getLength is not readable from Tcl).
+# With TOP_ROUTE_KEEP=all every net that no session touched keeps its wire, so that the sessions' repairs, made
+# against the extracted routed wires, meet those wires (top-O's sessions reached +20.2 ps of f32 SS setup on their
+# estimates, and its full route read -171.9 ps at sign-off). It has not finished a route: on top-P it stopped three
+# times in the third pass on DRT-1231 at a slice register's scan pin (stage_word[48] SE in slice 11, stage_word[16]
+# SE in slice 3, then, with every scan-enable net routed afresh, have_low[0] SI in slice 1), about 65 minutes an
+# attempt, although pin_access run alone on the same database gave each pin an access point
+# (runs/deskew_station_top_p.rst). In that mode the scan-enable nets are routed afresh. top-H's full route on kept
+# guides ended at 31 markers after six passes, and a second call on what was left spent its first pass on the whole
+# die again (11 minutes, 4 markers), so markers against a macro go to the spot stage (spot.tcl) instead.
 #
 # The router can stop on a pin without an access point (DRT-1231). The wrapper in stages.mk then lists the pins that
 # it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well.
@@ -38,12 +41,10 @@ if {[info exists ::env(TOP_ROUTE_PINS)] && [file exists $::env(TOP_ROUTE_PINS)]}
     }
     close $file
 }
-# Scan-enable nets are routed afresh as well: top-P, which kept them, stopped twice in the router's third pass on
-# DRT-1231 at a slice register's scan-enable pin (slice[11] stage_word[48], then slice[3] stage_word[16]), although
-# each pin had an access point when pin_access ran alone on the same database. Those nets are constant in the
-# functional modes.
+set keep [expr {[info exists ::env(TOP_ROUTE_KEEP)] ? $::env(TOP_ROUTE_KEEP) : "clock"}]
+if {$keep ni {clock all}} { error "eco route: TOP_ROUTE_KEEP is clock or all, not $keep" }
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$keep ne "all" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
             lappend named [$net getName]
@@ -64,7 +65,7 @@ foreach net [$block getNets] {
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL"} continue
-    if {![dict exists $fresh [$net getName]]} {
+    if {![dict exists $fresh [$net getName]] && ($keep eq "all" || [$net getSigType] eq "CLOCK")} {
         incr kept
         if {[$net getSigType] eq "CLOCK"} { incr kept_clock }
         dict set wire_shape [$net getName] [list [$net getSigType] "[[$net getWire] count]:[[$net getWire] length]"]
@@ -73,7 +74,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
 }
 puts "eco route: $unrouted nets without wires, $kept nets keep their wires ($kept_clock clock nets),\
-    [dict size $fresh] nets named by the router or on scan-enable pins"
+    [dict size $fresh] nets named by the router[expr {$keep eq "all" ? " or on scan-enable pins" : ""}]"
 
 proc drc_markers {report} {
     set count 0
@@ -95,7 +96,9 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # reports named after the output: 5_eco.odb gives 5_eco_route_drc.rpt, 5_fix.odb 5_fix_route_drc.rpt
 set stem [file rootname [file tail $::env(TOP_OUTPUT)]]
 set reports [expr {[info exists ::env(TOP_REPORTS)] ? $::env(TOP_REPORTS) : "build/deskew_station/reports"}]
-global_route -congestion_report_file $reports/congestion_${stem}_route.rpt -congestion_iterations 50
+# The global route may end with a few gcells one track over (top-P: three, after 50 congestion iterations, on
+# the input that the second f32 TT session left); the detailed route resolves those, and its markers decide.
+global_route -congestion_report_file $reports/congestion_${stem}_route.rpt -congestion_iterations 50 -allow_congestion
 set drc_report $reports/${stem}_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 set markers [drc_markers $drc_report]

@@ -20,7 +20,7 @@ those of 42427ad; the top's `signoff run` was started by hand as soon as its GDS
 reports. The partition came out with octet-09's figures and its `signoff run` ends in SIGNOFF PASS each time
 (octet-10, octet-11).
 
-The top `deskew_station` is not signed off. The layout that the committed flow builds is now top-O
+The top `deskew_station` is not signed off. Its latest sign-off record is top-O's
 (runs/deskew_station_top_o.rst): top-N's placement and tree, the hold sessions with the late data derate at 2.0
 while hold is repaired at FF (commit 5abf914), and the repair sessions and their route of commit b16f2c5, which keep
 no incremental global route open and leave the clock nets that no session touched wired for the router (1,104 of
@@ -35,9 +35,16 @@ clocks fail. The best setup so far is still top-L's (runs/deskew_station_top_l.r
 repair sessions of commit b3d50e3 and the route of commit 2bbc918, SIGNOFF OPEN with setup -155.0 ps, hold -10.0 ps,
 211 slew misses); a second round of repair sessions on it (top-M) took setup to -90.2 ps but routed one clock leaf
 net to 139 ps of clock-pin slew. On top-O the repair sessions reach +20.2 ps of f32 SS setup on their estimates, and
-the route after them, which routes every signal net again, gives -171.9 ps: the worst path's register output and one
-gate drive 36 and 26 fF with 354 and 381 ps of slew, on wires of the route after the sessions, which no session
-timed. Top figures below come from top-L unless the row says otherwise, with top-O's and top-N's beside them. The
+the route after them, which routed every signal net again, gives -171.9 ps.
+
+Since top-O's record the typical-corner repair session balances core_pll's one port register between its f32 and
+f16 means, which lie 115 ps apart at SS, so that no arrival of `ll_phase` could meet the 50 ps limit in both (commit
+9a793a3, runs/deskew_station_top_p.rst); this has run in sessions only. A route after the sessions that keeps every
+untouched wire, so that the sessions' repairs meet the wires that they were sized for, did not finish on top-P: three
+attempts stopped in the detailed route's third pass on DRT-1231 at a slice register's scan pin, about 65 minutes
+each. It stays as an option (`TOP_ROUTE_KEEP=all`), and the route stage's default is top-O's again. top-P has no
+final database and no sign-off run.
+Top figures below come from top-L unless the row says otherwise, with top-O's and top-N's beside them. The
 SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is
 declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or
 a failing test.
@@ -87,15 +94,16 @@ the four-state reset check pass.
 
 Open (each in signoff/pending with its figure):
 
-- Top timing (top-O, the committed flow): setup -171.9 ps in f32 SS on 312 endpoints, the worst inside the engine
+- Top timing (top-O): setup -171.9 ps in f32 SS on 312 endpoints, the worst inside the engine
   from `apb_word0[11]` to `restart_flag[2]`, and hold -21.1 ps at FF in every mode from `u_octet1/lane_data[16]`
   into slice 8. The repair sessions reach +20.2 ps on their estimates, and the route after them routes every
   signal net again, so the sessions' repairs meet other wires: on the worst path a register output and one gate
   drive 36 and 26 fF with 354 and 381 ps of slew. The path loses about 34 ps to the clock, 16 ps of it skew
-  (runs/deskew_station_top_o.rst). Next: a route that keeps the untouched signal nets' wires as well (the DRT-1231
-  retry of `route_retry.sh` is there for it), or the fix stage's second round of sessions after the route, which
-  took top-L from -155.0 to -90.2 ps in top-M. top-L: -155.0 ps on 116 endpoints and hold -10.0 ps; top-N: -184.5
-  ps on 331 endpoints and hold -17.2 ps.
+  (runs/deskew_station_top_o.rst). A route that keeps the untouched signal wires as well stopped three times on
+  DRT-1231 at slice scan pins in its third pass (top-P, runs/deskew_station_top_p.rst); next, route every
+  scan-chain net afresh in that mode, or run the fix stage's second round of sessions after the route, which took
+  top-L from -155.0 to -90.2 ps in top-M. top-L: -155.0 ps on 116 endpoints and hold -10.0 ps; top-N: -184.5 ps on
+  331 endpoints and hold -17.2 ps.
 - The hold repair at FF no longer puts delay cells on paths that are critical at SS: with the late data derate at
   2.0 while hold is repaired at FF (commit 5abf914), top-O read f32 SS setup -4.6 ps after the hold sessions and
   -12.8 ps after global route and repair, against top-N's -178.9 and -85.2 ps. The gain shrank to 46 ps once
@@ -106,12 +114,15 @@ Open (each in signoff/pending with its figure):
 - Top clocks (top-O): clock-pin slew now passes (48.0 ps at TT, limit 60; top-N 66.75 ps), with the untouched
   clock nets left wired through the route. core_pll port skew fails at 67.7 ps (limit 50) at the `ll_phase`
   register, which the typical-corner session moves beside its port on a clock buffer of its own fed from a leaf of
-  the root, 67.7 ps before the port registers' mean. The fix stage stays off in the committed flow
-  (`TOP_FIX_SESSIONS` names its sessions) and has not run since the route keeps clock nets.
+  the root, 67.7 ps before the port registers' mean. In f32 that mean is the datapath's (594.7 ps at SS), in f16
+  the twelve root registers' (479.7 ps), so no arrival met both. The typical-corner session now feeds the
+  register's buffer from the root registers' tree root and delays that tree (commit 9a793a3): on top-O's routed
+  database, in the session only, f32 44.5 to 22.8 ps and f16 39.2 to 9.7 ps at TT. It has not been through a
+  sign-off run. The fix stage stays off in the committed flow (`TOP_FIX_SESSIONS` names its sessions).
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
-  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and on top-O's final
-  database: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes
+  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and twice on top-O's
+  final database, the last at commit 9a793a3 after 744 s: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes
   the RAMs above those figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and
   reads 2.56% / 3.29% on top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7
   over the RAMs), gives 2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at
