@@ -44,6 +44,7 @@ untouched wire, so that the sessions' repairs meet the wires that they were size
 attempts stopped in the detailed route's third pass on DRT-1231 at a slice register's scan pin, about 65 minutes
 each. It stays as an option (`TOP_ROUTE_KEEP=all`), and the route stage's default is top-O's again. top-P has no
 final database and no sign-off run.
+
 Top figures below come from top-L unless the row says otherwise, with top-O's and top-N's beside them. The
 SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is
 declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or
