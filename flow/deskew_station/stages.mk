@@ -140,15 +140,19 @@ top-spot: top-eco
 	    TOP_OUTPUT=$(TOP_BUILD)/5_spot.odb $(TOP_ROUTER) flow/deskew_station/spot.tcl
 	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
 
-# a second round of the same repair sessions on the routed top (after the route and the spot stage), with a fresh
-# route of the whole block if any session repaired: top-L, after one round and the fresh route, still read -155.3 ps
-# and 215 slew misses in f32 SS, and the single-session fix with an incremental route stopped on DRT-1231 in top-K.
-# It is off unless sessions are named (TOP_FIX_SESSIONS="$(TOP_ECO_SESSIONS)"): run on top-L as top-M, it took f32 SS
-# setup from -155.0 to -90.2 ps and the slew misses from 211 to 169, but its route then routed the clock nets again,
-# and one leaf net of the tree came out at 139 ps of clock-pin slew (limit 60) with hold misses of 34 ps behind it
-# (runs/deskew_station_top_m.rst). The route now keeps the clock nets that no session touched (eco_route.tcl); the
-# fix stage has not run since. With no session the spot stage's database passes on as it is.
-TOP_FIX_SESSIONS ?=
+# a second round of repair sessions on the routed top (after the route and the spot stage), each on an extraction of
+# its input, then, if any session repaired, the route stage again (every net routed but the clock nets that no session
+# touched, eco_route.tcl). After one round and its route top-L read -155.3 ps and 215 slew misses in f32 SS, top-O
+# -171.9 ps and 206, and the single-session fix with an incremental route stopped on DRT-1231 in top-K. Run on top-L as
+# top-M (all seven sessions, with the clock nets routed again) it took setup to -90.2 ps and the slew misses to 169,
+# but left one clock leaf net at 139 ps of clock-pin slew (runs/deskew_station_top_m.rst). Run on top-O as top-Q with
+# the three sessions named here and the untouched clock nets kept, the stage report at f32 SS read -100.4 ps and 96
+# slew misses, and hold at f32 FF -11.0 ps against -17.2 ps (runs/deskew_station_top_q.rst). f16 and scan_shift
+# sessions are left out: top-O's f16 and scan_shift setup passed at sign-off, and their worst hold misses at FF were
+# the f32 one's path. The round adds about two and a half hours to the build (on top-Q three sessions of 8 to 10
+# minutes with their extractions, and a route of 128 minutes). With TOP_FIX_SESSIONS empty the spot stage's database
+# passes on as it is.
+TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF
 top-fix: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
 	for session in $(TOP_FIX_SESSIONS); do \
