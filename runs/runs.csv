@@ -53,3 +53,5 @@ top-O,deskew_station,detailed route,f32,-0.121,,-0.055,,0,,,,0 markers after ten
 top-O,deskew_station,final,f32,-0.172,-18.02,0.007,,0,,,,repair sessions without an incremental global route then the route keeping untouched clock nets (0 markers after nine passes in 117 minutes; 1104 of 1195 kept clock nets unchanged); 206 slew misses at SS,runs/deskew_station_top_o.rst
 top-O,deskew_station,sign-off,all,-0.172,-18.03,-0.021,,0,70734,9851.7,,SIGNOFF OPEN with 25 checks passing; clock-pin slew passes (48.0 ps); core_pll port skew 67.7 ps at the ll_phase register; slack; electrical and ir open,runs/deskew_station_top_o.rst
 top-P,deskew_station,detailed route,f32,,,,,,,,,route after top-O's sessions and a second f32 TT session (port balance) keeping every untouched wire: three attempts stopped in the third pass on DRT-1231 at slice scan pins (SE; SE; SI) after 1887 / 1928 / 2794 markers in the second pass; no final database,runs/deskew_station_top_p.rst
+top-Q,deskew_station,final,f32,-0.100,-13.83,0.014,,0,71136,9911.2,,top-O's routed database then the fix stage's second round (f32 TT with the core_pll port balance; f32 SS; f32 FF) and the route keeping untouched clock nets (0 markers after nine passes in 113 minutes); 96 slew and 1 capacitance misses at SS,runs/deskew_station_top_q.rst
+top-Q,deskew_station,sign-off,all,-0.100,-13.83,-0.011,,0,71136,9911.2,,SIGNOFF FAIL only on the clocks pending row that no longer fails (removed): clocks pass (port skew 27.1 ps; clock-pin slew 44.1 ps); 25 checks passing; slack; electrical and ir open,runs/deskew_station_top_q.rst

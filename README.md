@@ -20,35 +20,34 @@ those of 42427ad; the top's `signoff run` was started by hand as soon as its GDS
 reports. The partition came out with octet-09's figures and its `signoff run` ends in SIGNOFF PASS each time
 (octet-10, octet-11).
 
-The top `deskew_station` is not signed off. Its latest sign-off record is top-O's
-(runs/deskew_station_top_o.rst): top-N's placement and tree, the hold sessions with the late data derate at 2.0
-while hold is repaired at FF (commit 5abf914), and the repair sessions and their route of commit b16f2c5, which keep
-no incremental global route open and leave the clock nets that no session touched wired for the router (1,104 of
-1,195 came out unchanged). It was built stage by stage in a scratch folder with the committed stage scripts, not by
-one `make signoff`. Its complete `signoff run --record` (layout from the flow of commit b16f2c5, figures in
-runs/signoff.csv) ends in SIGNOFF OPEN: 25 checks pass, among them routing, LVS and DRC, and clock-pin slew passes
-(48.0 ps, limit 60); core_pll port skew (67.7 ps at the `ll_phase` register, limit 50), setup -171.9 ps in f32 SS
-(312 endpoints, 18.03 ns in all), hold -21.1 ps at FF from `u_octet1/lane_data[16]` into slice 8, 206 slew misses at
-SS and drop 4.72% / 3.53% miss, each with its pending row. top-N, the make signoff run of the earlier flow
-(runs/make-signoff-clean.rst), ended in SIGNOFF FAIL with setup -184.5 ps, hold -17.2 ps, 224 slew misses and a
-clocks fail. The best setup so far is still top-L's (runs/deskew_station_top_l.rst: top-G's routed database with the
-repair sessions of commit b3d50e3 and the route of commit 2bbc918, SIGNOFF OPEN with setup -155.0 ps, hold -10.0 ps,
-211 slew misses); a second round of repair sessions on it (top-M) took setup to -90.2 ps but routed one clock leaf
-net to 139 ps of clock-pin slew. On top-O the repair sessions reach +20.2 ps of f32 SS setup on their estimates, and
-the route after them, which routed every signal net again, gives -171.9 ps.
+The top `deskew_station` is not signed off. Its latest sign-off record is top-Q's
+(runs/deskew_station_top_q.rst): top-O's layout through its route after the repair sessions (layout of the flow of
+commit b16f2c5, runs/deskew_station_top_o.rst), then the fix stage's second round of repair sessions (f32 TT with the
+core_pll port balance of commit 9a793a3, f32 SS, f32 FF) and the route stage in its default mode, which routes every
+signal net again and keeps the clock nets that no session touched, with the scripts of commit 6c33827. It was built
+stage by stage in a scratch folder, not by one `make signoff`. Its complete `signoff run --record` (figures in
+runs/signoff.csv) ends in SIGNOFF FAIL: 25 checks pass, among them routing, LVS and DRC, and the one failed check,
+clocks, failed only on its pending row, which named no miss any more and has been removed; every clocks item passes
+(core_pll port skew 27.1 ps at most, limit 50; clock-pin slew 44.1 ps, limit 60), and the clocks check has not been
+run again since. Open: setup
+-100.4 ps in f32 SS (342 endpoints, 13.83 ns in all; top-O -171.9 ps), hold -11.0 ps at FF in f32 and f16 from
+`scan_in[122]` into `u_octet3` and -1.6 ps in scan_shift FF (top-O -21.1 ps), 96 slew misses at SS and one
+capacitance miss (top-O 206 and none), and drop 4.72% / 3.53%, each with its pending row. f16 setup passes by 21.8 ps
+(top-O 128.3 ps): the port balance delays the root registers' tree, which launches the worst f16 path. The committed
+flow now runs that second round (`TOP_FIX_SESSIONS` = f32_TT f32_SS f32_FF in the top's stages); it has not run in
+one `make signoff`.
 
-Since top-O's record the typical-corner repair session balances core_pll's one port register between its f32 and
-f16 means, which lie 115 ps apart at SS, so that no arrival of `ll_phase` could meet the 50 ps limit in both (commit
-9a793a3, runs/deskew_station_top_p.rst); this has run in sessions only. A route after the sessions that keeps every
-untouched wire, so that the sessions' repairs meet the wires that they were sized for, did not finish on top-P: three
-attempts stopped in the detailed route's third pass on DRT-1231 at a slice register's scan pin, about 65 minutes
-each. It stays as an option (`TOP_ROUTE_KEEP=all`), and the route stage's default is top-O's again. top-P has no
-final database and no sign-off run.
+top-N, the make signoff run of the earlier flow (runs/make-signoff-clean.rst), ended in SIGNOFF FAIL with setup
+-184.5 ps, hold -17.2 ps, 224 slew misses and a clocks fail. top-L (runs/deskew_station_top_l.rst) read setup -155.0
+ps, hold -10.0 ps and 211 slew misses, and a second round on it (top-M) -90.2 ps but one clock leaf net at 139 ps of
+clock-pin slew. In each round the repair sessions reach positive setup on their estimates (top-Q's f32 SS session
++20.4 ps), and the route after them, which routes every signal net again, gives much less. A route that keeps the
+untouched signal wires as well stopped three times on DRT-1231 at a slice register's scan pin (top-P,
+runs/deskew_station_top_p.rst); it stays as an option (`TOP_ROUTE_KEEP=all`).
 
-Top figures below come from top-L unless the row says otherwise, with top-O's and top-N's beside them. The
-SRAMs have a typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is
-declared at commit ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or
-a failing test.
+Top figures below come from top-Q unless the row says otherwise, with earlier runs beside them. The SRAMs have a
+typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is declared at commit
+ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,21 +55,21 @@ a failing test.
 | Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
 | Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
 | Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
-| Setup and hold, top, every mode and corner | met | setup -155.0 ps in f32 SS (116 endpoints, 4.46 ns in all), one scan output 20.0 ps late; f16 setup met (+113.3 ps). Hold -10.0 ps at FF in every mode on 13 endpoints from a partition output into the slices; scan_shift hold met at SS (top-K: setup -1,008.2 ps, hold -323.9 ps; top-M: setup -90.2 ps, hold -33.9 ps). top-N: setup -184.5 ps in f32 SS (331 endpoints, 14.64 ns in all), hold -17.2 ps at FF from a scan input into `u_octet3`, scan_shift hold -8.5 ps at FF. top-O: setup -171.9 ps in f32 SS (312 endpoints, 18.03 ns in all), f16 setup +128.3 ps; hold -21.1 ps at FF in every mode from `u_octet1/lane_data[16]` into slice 8 (23 endpoints in f32), met at SS | top-L sign-off run; top-N and top-O sign-off runs |
-| Top routing | no marker, no short | none: routing, LVS and DRC pass (top-N and top-O the same) | top-L, top-N and top-O sign-off runs |
-| Clock-pin slew at TT, top | at most 60 ps | 46.0 ps (top-M: 139.3 ps on one leaf net, a fail; top-N: 66.75 ps on one leaf pin, a fail; top-O: 48.0 ps) | top-L sign-off run (clocks pass); top-N sign-off run (clocks fail); top-O sign-off run (slew passes) |
-| Port skew, top | 5% of the period | passes in every mode and corner: core_pll 48.2 ps at most (limit 50, f32 SS); scan_clk 105.9 ps (limit 500). top-N: core_pll 52.6 ps in f32 SS at the `ll_phase` register, a fail; top-O: 67.7 ps at the same register, clocked early on a buffer of its own, a fail | top-L sign-off run; top-N and top-O sign-off runs |
-| Top power | reported only | 152.4 mW at TT, the RAMs at their Liberty power (top-N and top-O 152.4 mW) | top-L, top-N and top-O sign-off runs |
+| Setup and hold, top, every mode and corner | met | setup -100.4 ps in f32 SS (342 endpoints, 13.83 ns in all) inside the engine, from `u_lane_events.pending_valid[19]` to `u_engine_pipeline.read_pointer[42]`; f16 setup met (+21.8 ps). Hold -11.0 ps at FF in f32 and f16 on 7 endpoints from `scan_in[122]` into `u_octet3`, -1.6 ps in scan_shift FF from `u_octet1/lane_data[7]` into slice 8; hold met at TT and SS. top-O: setup -171.9 ps (312 endpoints, 18.03 ns), hold -21.1 ps at FF in every mode. top-N: setup -184.5 ps, hold -17.2 ps. top-L: setup -155.0 ps (116 endpoints), hold -10.0 ps. top-M: setup -90.2 ps, hold -33.9 ps. top-K: setup -1,008.2 ps | top-Q sign-off run; top-O, top-N, top-L, top-M and top-K sign-off runs |
+| Top routing | no marker, no short | none: routing, LVS and DRC pass (top-L, top-N and top-O the same) | top-Q sign-off run; top-L, top-N and top-O sign-off runs |
+| Clock-pin slew at TT, top | at most 60 ps | 44.1 ps (top-O 48.0 ps, top-L 46.0 ps; top-M: 139.3 ps on one leaf net, a fail; top-N: 66.75 ps on one leaf pin, a fail) | top-Q sign-off run (clocks items pass); top-O, top-L, top-M and top-N sign-off runs |
+| Port skew, top | 5% of the period | passes in every mode and corner: core_pll 27.1 ps at most (limit 50, f32 SS), `ll_phase` 20.9 ps in f16 SS; core_div2 27.2 ps (limit 100); scan_clk 32.5 ps (limit 500). top-O: core_pll 67.7 ps at the `ll_phase` register, a fail; top-N: 52.6 ps at the same register, a fail; top-L: 48.2 ps | top-Q sign-off run; top-O, top-N and top-L sign-off runs |
+| Top power | reported only | 152.6 mW at TT, the RAMs at their Liberty power (top-L, top-N and top-O 152.4 mW) | top-Q sign-off run; top-L, top-N and top-O sign-off runs |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest). top-N: 710 ps and 1,328 ps, skew 197 ps; top-O: 727.8 ps and 1,261.6 ps, skew 187.8 and 193.5 ps; pclk 212 ps, skew 40 ps | `make clock-insertion` on top-L, top-N and top-O |
-| SLVT share | at most 25% | 7.3% partition, 3.0% top (top-N and top-O 2.9%) | `make slvt-share` on octet-09, top-L, top-N and top-O |
+| SLVT share | at most 25% | 7.3% partition, 3.0% top (top-L 3.0%, top-N and top-O 2.9%) | `make slvt-share` on octet-09, top-Q, top-L, top-N and top-O |
 | Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW; partition 2.2%, top's own logic 6.9%); top-J 3.9% | `make idle-power` on top-N and octet-09, its last run resumed alone (runs/make-signoff-clean.rst); on top-J; not run on top-K, top-L or top-M |
 | Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N and top-O on the committed grid, final database: 4.72% / 3.53% and 2.07% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N sign-off run and `make ram-drop` on top-N (runs/make-signoff-clean.rst) and top-O |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
-| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 70,966 placed (top-N 70,787, top-O 70,734) | top-L sign-off run; `make slvt-share` on top-N and top-O |
+| Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 71,136 placed (top-L 70,966, top-N 70,787, top-O 70,734) | top-Q sign-off run; top-L sign-off run; `make slvt-share` on top-N and top-O |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage (octet-09, top-L, top-N) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | sign-off mutants (octet-09, top-L, top-N); survivors in doc/verification.rst |
 | Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on octet-09, top-L and top-N |
@@ -95,44 +94,38 @@ the four-state reset check pass.
 
 Open (each in signoff/pending with its figure):
 
-- Top timing (top-O): setup -171.9 ps in f32 SS on 312 endpoints, the worst inside the engine
-  from `apb_word0[11]` to `restart_flag[2]`, and hold -21.1 ps at FF in every mode from `u_octet1/lane_data[16]`
-  into slice 8. The repair sessions reach +20.2 ps on their estimates, and the route after them routes every
-  signal net again, so the sessions' repairs meet other wires: on the worst path a register output and one gate
-  drive 36 and 26 fF with 354 and 381 ps of slew. The path loses about 34 ps to the clock, 16 ps of it skew
-  (runs/deskew_station_top_o.rst). A route that keeps the untouched signal wires as well stopped three times on
-  DRT-1231 at slice scan pins in its third pass (top-P, runs/deskew_station_top_p.rst); next, route every
-  scan-chain net afresh in that mode, or run the fix stage's second round of sessions after the route, which took
-  top-L from -155.0 to -90.2 ps in top-M. top-L: -155.0 ps on 116 endpoints and hold -10.0 ps; top-N: -184.5 ps on
-  331 endpoints and hold -17.2 ps.
-- The hold repair at FF no longer puts delay cells on paths that are critical at SS: with the late data derate at
-  2.0 while hold is repaired at FF (commit 5abf914), top-O read f32 SS setup -4.6 ps after the hold sessions and
-  -12.8 ps after global route and repair, against top-N's -178.9 and -85.2 ps. The gain shrank to 46 ps once
-  routed, and to 12.6 ps at sign-off.
-- Top electrical (top-O): 206 slew misses at SS, the worst 0.67 ns at `place9370/A` (a buffer on a partition
-  output), no capacitance miss; top-L 211, top-N 224. The sessions repair slew on the wires that they read, and the
-  route after them routes those nets again.
-- Top clocks (top-O): clock-pin slew now passes (48.0 ps at TT, limit 60; top-N 66.75 ps), with the untouched
-  clock nets left wired through the route. core_pll port skew fails at 67.7 ps (limit 50) at the `ll_phase`
-  register, which the typical-corner session moves beside its port on a clock buffer of its own fed from a leaf of
-  the root, 67.7 ps before the port registers' mean. In f32 that mean is the datapath's (594.7 ps at SS), in f16
-  the twelve root registers' (479.7 ps), so no arrival met both. The typical-corner session now feeds the
-  register's buffer from the root registers' tree root and delays that tree (commit 9a793a3): on top-O's routed
-  database, in the session only, f32 44.5 to 22.8 ps and f16 39.2 to 9.7 ps at TT. It has not been through a
-  sign-off run. The fix stage stays off in the committed flow (`TOP_FIX_SESSIONS` names its sessions).
+- Top timing (top-Q): setup -100.4 ps in f32 SS on 342 endpoints, the worst inside the engine from
+  `u_lane_events.pending_valid[19]` to `u_engine_pipeline.read_pointer[42]` through 18 cells, its launch register
+  driving 22 fF with 290 ps of slew and its launch clock 94.7 ps later than its capture clock (66.4 ps of that
+  back as reconvergence pessimism). Hold -11.0 ps at FF in f32 and f16 from `scan_in[122]` into `u_octet3`, and
+  -1.6 ps in scan_shift FF from a partition output into slice 8. Each round of repair sessions reaches positive
+  setup on its estimates (top-Q's f32 SS session +20.4 ps, mostly with threshold-voltage swaps), and the route
+  after it routes every signal net again: top-O's first round ended at -171.9 ps, top-Q's second at -100.4 ps.
+  A route that keeps the untouched signal wires stopped three times on DRT-1231 in its third pass (top-P). In the
+  router's source that message comes when none of a pin's access points lies inside the worker's box while a kept
+  wire reaches the pin there, which points at kept wires that end on a pin away from the access points that the
+  route's own pin access finds; this is a reading, not yet tested on the design (runs/deskew_station_top_q.rst).
+- Top electrical (top-Q): 96 slew misses at SS (38 at TT, 29 at FF), the worst 0.61 ns at the PLL clock gate's
+  scan-mode input, and one capacitance miss at a delay cell of the f32 FF session (25.3 fF, limit 23.04); top-O
+  206, top-L 211, top-N 224. The sessions repair slew on the wires that they read, and the route after them routes
+  those nets again.
+- The port balance (commit 9a793a3) closed core_pll port skew (27.1 ps, limit 50) and took 106.5 ps of f16 setup
+  slack from the root registers' worst path (`pll_select` into the PLL clock gate's enable), which passes by 21.8
+  ps.
 - Top IR drop, with a `tool:` row in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46
   RAM at 1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and
-  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and twice on top-O's
-  final database, the last at commit 9a793a3 after 744 s: the ir check stops at run time, although `signoff validate` passes the adders), so its drop check takes
-  the RAMs above those figures (top-L: 3.58% / 3.90%). The own check `make ram-drop` stands in for that point and
-  reads 2.56% / 3.29% on top-L. top-N, on the committed grid (M6 straps in between over the partitions, M6 and M7
-  over the RAMs), gives 2.07% / 2.19% in `ram-drop` on its final database, worst at slice 5's RAM and at
-  `u_octet0`'s VSS pin, and 4.72% / 3.53% in sign-off's check, worst at the context RAMs
-  (runs/make-signoff-clean.rst); top-O reads the same. Both still miss 2.0%.
+  refuses an adder below zero (tried again with signoff 1.6d on top-N's routed database and three times on top-O's
+  final database, the last after 733 s: the ir check stops at run time, although `signoff validate` passes the
+  adders), so its drop check takes the RAMs above those figures (top-L: 3.58% / 3.90%). The own check `make
+  ram-drop` stands in for that point and reads 2.56% / 3.29% on top-L. top-N, on the committed grid (M6 straps in
+  between over the partitions, M6 and M7 over the RAMs), gives 2.07% / 2.19% in `ram-drop` on its final database,
+  worst at slice 5's RAM and at `u_octet0`'s VSS pin, and 4.72% / 3.53% in sign-off's check, worst at the context
+  RAMs (runs/make-signoff-clean.rst); top-O and top-Q read the same in sign-off's check. All still miss 2.0%.
 - Flat core_clk insertion and skew miss the plan's 600 ps and 100 ps (see the table); utilization misses at the top
   (24.7% against 52%), set by the RAM row.
 - `make signoff` ran through only in two parts on one build folder, stopped once by hand and resumed; by its stage
-  times it needs about eleven hours in one go, more than one working session here.
+  times it needs about eleven hours in one go, and about two and a half more with the fix stage's second round, more
+  than one working session here.
 
 ## Documents
 
