@@ -156,7 +156,29 @@ The worst slew pin, the PLL clock gate's scan-mode input, is on the net that the
 buffers beside ``scan_mode``; top-N read 0.65 ns at the same pin. The capacitance miss is a delay cell that the f32
 FF session added, whose output wire the route made longer than the session's estimate.
 
-OWN_CHECKS_PLACEHOLDER
+Own checks on top-Q (``scripts/checks.mk`` targets, the sign-off folder given as ``TOP_SIGNOFF``, run beside the
+kept-wire route below):
+
+.. code-block:: text
+
+    CHECK slvt_share PASS 7.3% 25%
+    CHECK utilization FAIL -27.3pt +-5pt
+    clock_insertion deskew_station f32: core_pll reaches 21506 sinks (36 macro pins) behind core_clk, insertion 721.0 ps at slice[8].u_slice.stage_word[107]$_DFFE_PP_/CLK, skew 183.1 ps
+    clock_insertion deskew_station f16: core_div2 reaches 21506 sinks (36 macro pins) behind core_clk, insertion 1348.5 ps at slice[8].u_slice.stage_word[107]$_DFFE_PP_/CLK, skew 188.7 ps
+    CHECK clock_insertion FAIL 721/1348/189/212/40ps 600/715/100/350/80ps
+    ram_drop VDD: 2.08% with 598399 cell powers, the RAMs at fakeregfile_64x64 3 mW, fakeregfile_32x46 1.5 mW, each partition at 13.41 mW, 80 feed points
+    ram_drop VSS: 2.19% with 598399 cell powers, the RAMs at fakeregfile_64x64 3 mW, fakeregfile_32x46 1.5 mW, each partition at 13.41 mW, 65 feed points
+    CHECK ram_drop FAIL 2.19% 2%
+    CHECK scan_shift_sim PASS 0mismatches/164chains/0untraced 0mismatches/0untraced
+    CHECK clock_slew PASS n/a none
+
+The flat-timing check (``make flat-timing``) had finished its f32 sessions and was still in f16 when the session's
+runs ended, so it has no verdict on top-Q. Its f32 session logs read setup -100.4 ps at SS (TNS -13,849.1 ps) at
+``read_pointer[42]``, as sign-off reads it, and hold +8.4 ps at FF at slice 2's RAM write data (sign-off's worst
+hold miss, into a partition's scan input, lies on a port-to-partition path).
+The top's SLVT share is 3.0% (2,113 of 71,136 cells). The f16 insertion rose by 87 ps against top-O's 1,261.6 ps:
+the divider sits on the root registers' tree, which the port balance delays, and the divided clock moves with it.
+Idle power was not run on top-Q.
 
 DRT-1231 in the kept-wire route
 -------------------------------
@@ -179,4 +201,30 @@ Two read-only probes on top-P's input did not settle it:
   the stored point is placed on a flipped cell (4,648 or 2,187 of 11,742 vias on the first 3,000 nets, with the
   cell's lower-left corner or its origin), and the probe was left there.
 
-KEEP_PLACEHOLDER
+The kept-wire route on top-Q's sessions
+---------------------------------------
+
+After the sign-off run, the route stage in its kept-wire mode (``TOP_ROUTE_KEEP=all``, commit 6c33827) ran on the
+same input as top-Q's route, the f32 FF session's output, at ten router threads in scratch:
+
+.. code-block:: text
+
+    eco route: 996 nets without wires, 73102 nets keep their wires (1233 clock nets), 729 nets named by the router or on scan-enable pins
+
+Pin access took 3.4 minutes, and the detailed route's first three passes 18.4, 19.0 and 7.3 minutes, with 15,543,
+1,563 and 895 markers (top-Q's full route: 42,266, 6,089 and 3,851). The third pass, where every attempt on top-P
+stopped on DRT-1231, ran through. After the fourth pass the router's connectivity check stopped the run, after 57
+minutes:
+
+.. code-block:: text
+
+    Error: checkConnectivity break, net _035012_
+    Error: checkConnectivity break, net _035037_
+    Error: checkConnectivity break, net _035096_
+    Error: checkConnectivity break, net _035640_
+    Error: checkConnectivity break, net _035657_
+    [ERROR DRT-0206] checkConnectivity error.
+
+All five are two-pin nets that kept their wires (read on the input database), between cells ``_075238_`` to
+``_075884_``. ``route_retry.sh`` retries only on DRT-1231, so the stage failed. Why those kept wires came out broken
+was not traced. The run left no database and no timing figure.

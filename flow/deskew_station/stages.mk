@@ -104,7 +104,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # route keeps; then, if any session repaired, every net is routed again but the clock nets that no session touched
 # (eco_route.tcl, through route_retry.sh); an empty session list passes the routed database on as it is. With
 # TOP_ROUTE_KEEP=all in the environment the route keeps every untouched wire; it has not finished a route (three
-# DRT-1231 stops on top-P, runs/deskew_station_top_p.rst), and a change of that variable alone reruns no stage
+# DRT-1231 stops on top-P, runs/deskew_station_top_p.rst, and a DRT-0206 stop on top-Q's second round,
+# runs/deskew_station_top_q.rst), and a change of that variable alone reruns no stage
 TOP_ECO_SESSIONS ?= f32_TT f32_SS f16_SS scan_shift_SS f32_FF f16_FF scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \

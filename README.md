@@ -62,10 +62,10 @@ ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a rep
 | Top power | reported only | 152.6 mW at TT, the RAMs at their Liberty power (top-L, top-N and top-O 152.4 mW) | top-Q sign-off run; top-L, top-N and top-O sign-off runs |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 701.0 ps, skew 180.7 ps; f16: 1,253.4 ps, skew 179.4 ps, from a deskew RAM's write clock (latest) to a partition synchronizer (earliest). top-N: 710 ps and 1,328 ps, skew 197 ps; top-O: 727.8 ps and 1,261.6 ps, skew 187.8 and 193.5 ps; pclk 212 ps, skew 40 ps | `make clock-insertion` on top-L, top-N and top-O |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 721.0 ps, skew 183.1 ps; f16: 1,348.5 ps, skew 188.7 ps, the latest sink in slice 8, the earliest a partition synchronizer; pclk 212 ps, skew 40 ps. top-O: 727.8 ps and 1,261.6 ps, skew 187.8 and 193.5 ps; top-N: 710 ps and 1,328 ps, skew 197 ps; top-L: 701.0 ps and 1,253.4 ps, skew 180.7 and 179.4 ps | `make clock-insertion` on top-Q, top-O, top-N and top-L |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top (top-L 3.0%, top-N and top-O 2.9%) | `make slvt-share` on octet-09, top-Q, top-L, top-N and top-O |
 | Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW; partition 2.2%, top's own logic 6.9%); top-J 3.9% | `make idle-power` on top-N and octet-09, its last run resumed alone (runs/make-signoff-clean.rst); on top-J; not run on top-K, top-L or top-M |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-L 3.58% on VDD, 3.90% on VSS with the RAMs at their Liberty power, the nearest sign-off takes; 2.56% / 3.29% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-N and top-O on the committed grid, final database: 4.72% / 3.53% and 2.07% / 2.19% | partition sign-off run (octet-09); top-L sign-off run and `make ram-drop` on top-L; top-N sign-off run and `make ram-drop` on top-N (runs/make-signoff-clean.rst) and top-O |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-Q 4.72% on VDD, 3.53% on VSS with the RAMs at their Liberty power, the nearest sign-off takes, worst at the context RAMs; 2.08% / 2.19% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-O and top-N the same to 0.01 pt; top-L, on an earlier grid, 3.58% / 3.90% and 2.56% / 3.29% | partition sign-off run (octet-09); top-Q sign-off run and `make ram-drop` on top-Q; top-O, top-N and top-L the same |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
@@ -90,7 +90,10 @@ top-J (3.9%); it was not run on top-K, top-L, top-M or top-O. On top-O, 25 sign-
 top-L less clocks (port skew), and SLVT share passes (2.9%); `clock-insertion`, `ram-drop` and utilization fail
 (above); flat timing reads setup -171.9 ps in f32 SS, as sign-off does, and hold -17.6 ps at FF inside a slice's
 scan path; clock slew passes, with no clock-slew limit in the SDC; scan shift (164 chains, 0 mismatched bits) and
-the four-state reset check pass.
+the four-state reset check pass. On top-Q, 25 sign-off checks pass, and every clocks item passes (the check failed
+only on its pending row, now removed); SLVT share (3.0%), scan shift (164 chains, 0 mismatched bits) and clock slew
+pass; `clock-insertion`, `ram-drop` and utilization fail (above); flat timing did not finish on top-Q (its f32
+sessions read setup -100.4 ps in f32 SS, as sign-off does), so it has no verdict there.
 
 Open (each in signoff/pending with its figure):
 
@@ -105,6 +108,10 @@ Open (each in signoff/pending with its figure):
   router's source that message comes when none of a pin's access points lies inside the worker's box while a kept
   wire reaches the pin there, which points at kept wires that end on a pin away from the access points that the
   route's own pin access finds; this is a reading, not yet tested on the design (runs/deskew_station_top_q.rst).
+  On top-Q's second round, with 996 nets without wires against top-P's 3,709, the kept-wire route passed the third
+  pass (15,543, 1,563 and 895 markers) and stopped after the fourth, after 57 minutes, on the router's connectivity
+  check (DRT-0206) at five two-pin nets that had kept their wires; that cause was not traced, and the run left no
+  database.
 - Top electrical (top-Q): 96 slew misses at SS (38 at TT, 29 at FF), the worst 0.61 ns at the PLL clock gate's
   scan-mode input, and one capacitance miss at a delay cell of the f32 FF session (25.3 fF, limit 23.04); top-O
   206, top-L 211, top-N 224. The sessions repair slew on the wires that they read, and the route after them routes
