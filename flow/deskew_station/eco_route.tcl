@@ -22,7 +22,8 @@ read_kit_liberty
 # die again (11 minutes, 4 markers), so markers against a macro go to the spot stage (spot.tcl) instead.
 #
 # The router can stop on a pin without an access point (DRT-1231). The wrapper in stages.mk then lists the pins that
-# it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well.
+# it named in the file TOP_ROUTE_PINS, one a line, and this script destroys those pins' nets' wires as well; after a
+# connectivity break (DRT-0206) the file names the broken nets as "net X".
 set block [ord::get_db_block]
 set named {}
 if {[info exists ::env(TOP_ROUTE_PINS)] && [file exists $::env(TOP_ROUTE_PINS)]} {
@@ -30,6 +31,13 @@ if {[info exists ::env(TOP_ROUTE_PINS)] && [file exists $::env(TOP_ROUTE_PINS)]}
     while {[gets $file name] >= 0} {
         set name [string trim $name]
         if {$name eq ""} continue
+        # a line "net X" names a net that the router left broken (DRT-0206)
+        if {[string match "net *" $name]} {
+            set net_name [string range $name 4 end]
+            if {[$block findNet $net_name] eq "NULL"} { error "eco route: no net $net_name" }
+            lappend named $net_name
+            continue
+        }
         set split [string last / $name]
         # the database keeps the netlist's escapes in a name; the router's message may or may not
         set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]

@@ -1,7 +1,10 @@
 #!/bin/sh
 # Runs a route script (eco_route.tcl) up to four times. When the router stops on a pin without an access point
 # (DRT-1231), the pins that it named are added to the file TOP_ROUTE_PINS, whose nets the script then routes afresh
-# with the rest; any other failure, or a fourth stop, fails the stage.
+# with the rest. When it stops on a connectivity break (DRT-0206, "checkConnectivity break, net X"), the nets that
+# it named are added as lines "net X": on top-Q's kept-wire route five two-pin nets whose kept wires ran unchanged
+# from a clean route (no cell of theirs moved or changed its size) lost their driver pin in the fourth pass. Any other
+# failure, or a fourth stop, fails the stage.
 # usage: route_retry.sh PINS_FILE COMMAND...
 pins=$1
 shift
@@ -15,12 +18,22 @@ for attempt in 1 2 3 4; do
     fi
     cat "$attempt_log"
     named=$(grep -o 'DRT-1231\] Pin [^ ]*' "$attempt_log" | awk '{print $3}' | sort -u)
-    if [ -z "$named" ]; then
-        echo "route attempt $attempt failed without DRT-1231"
+    broken=""
+    if grep -q 'DRT-0206\]' "$attempt_log"; then
+        broken=$(grep -o 'checkConnectivity break, net [^ ]*' "$attempt_log" | awk '{print $4}' | sort -u)
+    fi
+    if [ -z "$named" ] && [ -z "$broken" ]; then
+        echo "route attempt $attempt failed without DRT-1231 or DRT-0206"
         exit 1
     fi
-    echo "route attempt $attempt stopped on DRT-1231 at: $named"
-    echo "$named" >> "$pins"
+    if [ -n "$named" ]; then
+        echo "route attempt $attempt stopped on DRT-1231 at: $named"
+        echo "$named" >> "$pins"
+    fi
+    if [ -n "$broken" ]; then
+        echo "route attempt $attempt stopped on DRT-0206 at nets: $broken"
+        for net in $broken; do echo "net $net"; done >> "$pins"
+    fi
 done
-echo "route failed four times on DRT-1231"
+echo "route failed four times on DRT-1231 or DRT-0206"
 exit 1
