@@ -76,9 +76,21 @@ if {$clean && $trimmed == 0 && $shared_ties == 0} {
 # Every cell that exists now is locked, so that only new and resized cells move, and nets whose pins were touched
 # lose their wires and are routed again. Port nets are kept as they are, since a buffer on a port's own net left
 # the router unable to reach the port pin.
+# A cell's record holds its master, its place and the net on each of its pins: a pin swap of the setup repair
+# (SwapPinsMove) keeps master and place, and on top-R the route that keeps untouched wires left the 25 nets of
+# top-Q's swapped pins on their old pins (20 opens at sign-off's lvs, and DRT-0206 on five of them in top-Q's
+# kept-wire route).
+proc eco_cell_record {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [eco_cell_record $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 # The ports held by case analysis (the scan enable, the scan mode and the rate select), and a scan input that reaches
@@ -174,10 +186,28 @@ foreach bterm [$block getBTerms] {
 
 # Clock nets count too: the route after the sessions keeps the wires of the clock nets that no session touched
 # (eco_route.tcl), and a new, moved or resized cell on a clock net leaves that net's wire off its pins.
+# A cell that kept its master and place but has another net on a pin (a swap, or a load moved onto a new buffer's
+# net) touches the nets on those pins, the old ones and the new.
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set now [eco_cell_record $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange $now 0 1]} {
+        set old_pins [lindex [dict get $before $name] 2]
+        foreach {pin net_name} [lindex $now 2] {
+            set old_name [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+            if {$old_name eq $net_name} continue
+            incr swapped
+            foreach changed [list $old_name $net_name] {
+                if {$changed eq ""} continue
+                set net [$block findNet $changed]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $changed $net }
+            }
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
@@ -189,5 +219,6 @@ foreach net $edge_nets {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $swapped pins of unmoved cells on\
+    other nets, [dict size $touched] nets to route"
 write_db $::env(TOP_OUTPUT)
