@@ -55,3 +55,6 @@ top-O,deskew_station,sign-off,all,-0.172,-18.03,-0.021,,0,70734,9851.7,,SIGNOFF 
 top-P,deskew_station,detailed route,f32,,,,,,,,,route after top-O's sessions and a second f32 TT session (port balance) keeping every untouched wire: three attempts stopped in the third pass on DRT-1231 at slice scan pins (SE; SE; SI) after 1887 / 1928 / 2794 markers in the second pass; no final database,runs/deskew_station_top_p.rst
 top-Q,deskew_station,final,f32,-0.100,-13.83,0.014,,0,71136,9911.2,,top-O's routed database then the fix stage's second round (f32 TT with the core_pll port balance; f32 SS; f32 FF) and the route keeping untouched clock nets (0 markers after nine passes in 113 minutes); 96 slew and 1 capacitance misses at SS,runs/deskew_station_top_q.rst
 top-Q,deskew_station,sign-off,all,-0.100,-13.83,-0.011,,0,71136,9911.2,,SIGNOFF FAIL only on the clocks pending row that no longer fails (removed): clocks pass (port skew 27.1 ps; clock-pin slew 44.1 ps); 25 checks passing; slack; electrical and ir open,runs/deskew_station_top_q.rst
+top-R,deskew_station,detailed route,f32,,,,,0,,,,top-Q's sessions then the route keeping every untouched wire: one attempt of 54 minutes (0 markers after seven passes; 391 of 73097 kept nets changed); the five DRT-0206 nets of top-Q's attempt listed for a fresh route,runs/deskew_station_top_r.rst
+top-R,deskew_station,final,f32,-0.081,-5.46,0.014,,0,71136,9911.2,,kept-wire route of top-Q's sessions; 67 slew misses at SS and none of capacitance,runs/deskew_station_top_r.rst
+top-R,deskew_station,sign-off,all,-0.081,-5.46,-0.010,,0,71136,9911.2,,SIGNOFF FAIL: routing lvs and parasitics on 20 opens from pin swaps kept on their old wires; clocks pass (port skew 26.1 ps; clock-pin slew 47.9 ps); 23 checks passing; slack; electrical and ir open,runs/deskew_station_top_r.rst

@@ -13,8 +13,10 @@ read_kit_liberty
 #
 # With TOP_ROUTE_KEEP=all every net that no session touched keeps its wire, so that the sessions' repairs, made
 # against the extracted routed wires, meet those wires (top-O's sessions reached +20.2 ps of f32 SS setup on their
-# estimates, and its full route read -171.9 ps at sign-off). It has not finished a route: on top-P it stopped three
-# times in the third pass on DRT-1231 at a slice register's scan pin (stage_word[48] SE in slice 11, stage_word[16]
+# estimates, and its full route read -171.9 ps at sign-off). On top-R it finished in one attempt of 54 minutes
+# (runs/deskew_station_top_r.rst) after the sessions' pin swaps had left 25 kept wires on their old pins, five of
+# which stopped top-Q's attempt on DRT-0206 and 20 of which sign-off read as opens; the sessions count such nets as
+# touched since commit 96472b2. Before that, on top-P it stopped three times in the third pass on DRT-1231 at a slice register's scan pin (stage_word[48] SE in slice 11, stage_word[16]
 # SE in slice 3, then, with every scan-enable net routed afresh, have_low[0] SI in slice 1), about 65 minutes an
 # attempt, although pin_access run alone on the same database gave each pin an access point
 # (runs/deskew_station_top_p.rst). In that mode the scan-enable nets are routed afresh. top-H's full route on kept

@@ -103,9 +103,10 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # reads parasitics extracted from its input in a session apart, since extraction rewrites the wires that the
 # route keeps; then, if any session repaired, every net is routed again but the clock nets that no session touched
 # (eco_route.tcl, through route_retry.sh); an empty session list passes the routed database on as it is. With
-# TOP_ROUTE_KEEP=all in the environment the route keeps every untouched wire; it has not finished a route (three
-# DRT-1231 stops on top-P, runs/deskew_station_top_p.rst, and a DRT-0206 stop on top-Q's second round,
-# runs/deskew_station_top_q.rst), and a change of that variable alone reruns no stage
+# TOP_ROUTE_KEEP=all in the environment the route keeps every untouched wire (three DRT-1231 stops on top-P,
+# runs/deskew_station_top_p.rst; a DRT-0206 stop on top-Q's second round, whose cause was pin swaps that the sessions
+# did not count as touched; finished on top-R in 54 minutes, runs/deskew_station_top_r.rst), and a change of that
+# variable alone reruns no stage; the fix stage below sets it with TOP_FIX_KEEP
 TOP_ECO_SESSIONS ?= f32_TT f32_SS f16_SS scan_shift_SS f32_FF f16_FF scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
@@ -141,32 +142,41 @@ top-spot: top-eco
 	    TOP_OUTPUT=$(TOP_BUILD)/5_spot.odb $(TOP_ROUTER) flow/deskew_station/spot.tcl
 	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
 
-# a second round of repair sessions on the routed top (after the route and the spot stage), each on an extraction of
-# its input, then, if any session repaired, the route stage again (every net routed but the clock nets that no session
-# touched, eco_route.tcl). After one round and its route top-L read -155.3 ps and 215 slew misses in f32 SS, top-O
-# -171.9 ps and 206, and the single-session fix with an incremental route stopped on DRT-1231 in top-K. Run on top-L as
-# top-M (all seven sessions, with the clock nets routed again) it took setup to -90.2 ps and the slew misses to 169,
-# but left one clock leaf net at 139 ps of clock-pin slew (runs/deskew_station_top_m.rst). Run on top-O as top-Q with
-# the three sessions named here and the untouched clock nets kept, the stage report at f32 SS read -100.4 ps and 96
-# slew misses, and hold at f32 FF -11.0 ps against -17.2 ps (runs/deskew_station_top_q.rst). f16 and scan_shift
-# sessions are left out: top-O's f16 and scan_shift setup passed at sign-off, and their worst hold misses at FF were
-# the f32 one's path. The round adds about two and a half hours to the build (on top-Q three sessions of 8 to 10
-# minutes with their extractions, and a route of 128 minutes). With TOP_FIX_SESSIONS empty the spot stage's database
-# passes on as it is.
-TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF
+# a second round of repair on the routed top (after the route and the spot stage), each step on an extraction of its
+# input: repair sessions named MODE_CORNER (eco.tcl), the slew split on the routed wires (split, split.tcl) and the
+# hold patch at FF (holdpatch, hold_patch.tcl); then, if any step changed the database, the route stage again, which
+# keeps every wire that no step touched (TOP_FIX_KEEP=all; with clock, every signal net is routed again). Run on top-O
+# as top-Q (f32 TT, f32 SS, f32 FF, every signal net routed again) the stage report at f32 SS read -100.4 ps and 96
+# slew misses (runs/deskew_station_top_q.rst); the kept-wire route on the same sessions (top-R) read -81.3 ps and 67,
+# with 20 opens from pin swaps that the sessions did not yet count as touched (runs/deskew_station_top_r.rst). On top-R
+# the steps f32 SS, f32 FF, f32 SS, split, holdpatch and f32 SS reached +21.8 ps of f32 SS setup, hold +8.5 ps at FF
+# and 12 slew misses on their estimates (top-S, runs/deskew_station_top_s.rst). The default list is those two runs'
+# steps in one round, which has not run as one. f16 and scan_shift sessions are left out: their setup passed at
+# sign-off on top-O to top-R, and their worst hold misses at FF were the f32 ones. With TOP_FIX_SESSIONS empty the spot
+# stage's database passes on as it is.
+TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF f32_SS split holdpatch f32_SS
+# the route after the fix sessions keeps every untouched wire (eco_route.tcl, TOP_ROUTE_KEEP=all)
+TOP_FIX_KEEP ?= all
 top-fix: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
+	step=0; \
 	for session in $(TOP_FIX_SESSIONS); do \
-	  output=$(TOP_BUILD)/5_fix_$$session.odb; \
-	  spef=$(TOP_BUILD)/reports/5_fix_$${session}_before.spef; \
-	  $(TOP_STAGE) 5_fix_extract_$$session $(TOP_BUILD)/logs/5_fix_extract_$$session.log "$$spef" \
+	  step=$$((step + 1)); \
+	  output=$(TOP_BUILD)/5_fix_$${step}_$$session.odb; \
+	  spef=$(TOP_BUILD)/reports/5_fix_$${step}_$${session}_before.spef; \
+	  case $$session in \
+	    split) script=flow/deskew_station/split.tcl ;; \
+	    holdpatch) script=flow/deskew_station/hold_patch.tcl ;; \
+	    *) script=flow/deskew_station/eco.tcl ;; \
+	  esac; \
+	  $(TOP_STAGE) 5_fix_extract_$${step}_$$session $(TOP_BUILD)/logs/5_fix_extract_$${step}_$$session.log "$$spef" \
 	    "$$input flow/deskew_station/extract.tcl $(TOP_COMMON)" \
 	    env TOP_INPUT=$$input TOP_SPEF=$$spef $(TOP_OPENROAD) flow/deskew_station/extract.tcl || exit 1; \
-	  $(TOP_STAGE) 5_fix_$$session $(TOP_BUILD)/logs/5_fix_$$session.log "$$output" \
-	    "$$input $$spef flow/deskew_station/eco.tcl flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
+	  $(TOP_STAGE) 5_fix_$${step}_$$session $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log "$$output" \
+	    "$$input $$spef $$script flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
-	    $(TOP_OPENROAD) flow/deskew_station/eco.tcl || exit 1; \
-	  grep '^routed\|^eco' $(TOP_BUILD)/logs/5_fix_$$session.log; \
+	    $(TOP_OPENROAD) $$script || exit 1; \
+	  grep '^routed\|^eco\|^split\|^hold patch' $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log; \
 	  input=$$output; \
 	done; \
 	if cmp -s $$input $(TOP_BUILD)/5_spot.odb; then \
@@ -174,7 +184,7 @@ top-fix: top-spot
 	else \
 	  $(TOP_STAGE) 5_fix_route $(TOP_BUILD)/logs/5_fix_route.log "$(TOP_BUILD)/5_fix.odb" \
 	    "$$input flow/deskew_station/eco_route.tcl flow/deskew_station/route_retry.sh $(TOP_COMMON)" \
-	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb \
+	    env TOP_INPUT=$$input TOP_OUTPUT=$(TOP_BUILD)/5_fix.odb TOP_ROUTE_KEEP=$(TOP_FIX_KEEP) \
 	    flow/deskew_station/route_retry.sh $(TOP_BUILD)/reports/5_fix_route_pins.txt \
 	    $(TOP_ROUTER) flow/deskew_station/eco_route.tcl || exit 1; \
 	fi
