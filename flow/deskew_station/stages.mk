@@ -150,13 +150,18 @@ top-spot: top-eco
 # slew misses (runs/deskew_station_top_q.rst); the kept-wire route on the same sessions (top-R) read -81.3 ps and 67,
 # with 20 opens from pin swaps that the sessions did not yet count as touched (runs/deskew_station_top_r.rst). On top-R
 # the steps f32 SS, f32 FF, f32 SS, split, holdpatch and f32 SS reached +21.8 ps of f32 SS setup, hold +8.5 ps at FF
-# and 12 slew misses on their estimates (top-S, runs/deskew_station_top_s.rst). The default list is those two runs'
-# steps in one round, which has not run as one. f16 and scan_shift sessions are left out: their setup passed at
-# sign-off on top-O to top-R, and their worst hold misses at FF were the f32 ones. With TOP_FIX_SESSIONS empty the spot
-# stage's database passes on as it is.
-TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF f32_SS split holdpatch f32_SS
-# the route after the fix sessions keeps every untouched wire (eco_route.tcl, TOP_ROUTE_KEEP=all)
-TOP_FIX_KEEP ?= all
+# and 12 slew misses on their estimates, and its kept-wire route read -174.1 ps and 33 slew misses in the stage report:
+# the nets that the steps had touched were routed at 1.9 times their pin spread on average, against the estimates'
+# Steiner trees (top-S, runs/deskew_station_top_s.rst). The defaults stay those of top-Q, the best sign-off record
+# without opens: f32 TT, f32 SS and f32 FF, and a route of every signal net; the split, the hold patch and the
+# kept-wire route are named on make's command line (for top-S's steps: TOP_FIX_SESSIONS="f32_SS f32_FF f32_SS split
+# holdpatch f32_SS" TOP_FIX_KEEP=all). f16 and scan_shift sessions are left out: their setup passed at sign-off on
+# top-O to top-S, and their worst hold misses at FF were the f32 ones. With TOP_FIX_SESSIONS empty the spot stage's
+# database passes on as it is.
+TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF
+# what the route after the fix steps keeps (eco_route.tcl's TOP_ROUTE_KEEP): clock, the untouched clock nets; all,
+# every untouched wire
+TOP_FIX_KEEP ?= clock
 top-fix: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
 	step=0; \
