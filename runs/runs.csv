@@ -58,3 +58,6 @@ top-Q,deskew_station,sign-off,all,-0.100,-13.83,-0.011,,0,71136,9911.2,,SIGNOFF 
 top-R,deskew_station,detailed route,f32,,,,,0,,,,top-Q's sessions then the route keeping every untouched wire: one attempt of 54 minutes (0 markers after seven passes; 391 of 73097 kept nets changed); the five DRT-0206 nets of top-Q's attempt listed for a fresh route,runs/deskew_station_top_r.rst
 top-R,deskew_station,final,f32,-0.081,-5.46,0.014,,0,71136,9911.2,,kept-wire route of top-Q's sessions; 67 slew misses at SS and none of capacitance,runs/deskew_station_top_r.rst
 top-R,deskew_station,sign-off,all,-0.081,-5.46,-0.010,,0,71136,9911.2,,SIGNOFF FAIL: routing lvs and parasitics on 20 opens from pin swaps kept on their old wires; clocks pass (port skew 26.1 ps; clock-pin slew 47.9 ps); 23 checks passing; slack; electrical and ir open,runs/deskew_station_top_r.rst
+top-S,deskew_station,detailed route,f32,,,,,0,,,,top-R with its 25 swapped nets unrouted then f32 SS / f32 FF / f32 SS sessions / slew split (158 buffers) / hold patch (6 delay cells) / f32 SS and the route keeping every untouched wire: one attempt of 39 minutes (0 markers after seven passes); touched nets routed at 1.9 times their pin spread,runs/deskew_station_top_s.rst
+top-S,deskew_station,final,f32,-0.174,-22.57,0.030,,0,71331,9938.9,,steps at +21.8 ps on their estimates; 33 slew misses at SS and none of capacitance; hold at FF +8.5 ps,runs/deskew_station_top_s.rst
+top-S,deskew_station,sign-off,all,-0.174,-22.57,0.001,,0,71331,9938.9,,SIGNOFF OPEN with 26 checks passing (routing lvs drc parasitics and clocks pass; port skew 26.5 ps; clock-pin slew 47.9 ps); hold met in every mode and corner; slack (setup); electrical (33 slew misses) and ir open,runs/deskew_station_top_s.rst
