@@ -2,9 +2,9 @@
 # Runs a route script (eco_route.tcl) up to four times. When the router stops on a pin without an access point
 # (DRT-1231), the pins that it named are added to the file TOP_ROUTE_PINS, whose nets the script then routes afresh
 # with the rest. When it stops on a connectivity break (DRT-0206, "checkConnectivity break, net X"), the nets that
-# it named are added as lines "net X": on top-Q's kept-wire route five two-pin nets whose kept wires ran unchanged
-# from a clean route (no cell of theirs moved or changed its size) lost their driver pin in the fourth pass. Any other
-# failure, or a fourth stop, fails the stage.
+# it named are added as lines "net X": on top-Q's kept-wire route five two-pin nets, whose pins the setup repair had
+# swapped while their wires stayed on the old pins (the sessions count such nets as touched since commit 96472b2),
+# stopped the fourth pass. Any other failure, or a fourth stop, fails the stage.
 # usage: route_retry.sh PINS_FILE COMMAND...
 pins=$1
 shift
