@@ -170,8 +170,22 @@ Own checks on top-S
     clock_insertion deskew_station f16: core_div2 reaches 21506 sinks (36 macro pins) behind core_clk, insertion 1350.6 ps at slice[8].u_slice.stage_word[107]$_DFFE_PP_/CLK, skew 189.3 ps
     CHECK clock_insertion FAIL 719/1351/189/212/40ps 600/715/100/350/80ps
 
-The top's SLVT share is 3.0% (2,128 of 71,331 cells). Flat timing, idle power, latency and the four-state reset
-check were not run on top-S.
+``make flat-timing`` (both netlists, per-instance parasitics, ``CHECK_JOBS=3``, run after the sign-off run,
+about 25 minutes):
+
+.. code-block:: text
+
+    flat_timing f32 SS (max RC): setup WNS -174.1 ps TNS -22570.0 ps at u_deskew_engine.u_engine_pipeline.read_pointer[29]$_DFF_P_/D, hold WNS 29.7 ps TNS 0.0 ps at u_read_schedule.read_pointer[177]$_SDFFE_PN0P_/SI
+    flat_timing f32 FF (min RC): setup WNS 193.8 ps TNS 0.0 ps at u_unstripe.segment[6].u_segment.segment_byte_en[10]$_SDFFE_PN0P_/SI, hold WNS 10.6 ps TNS 0.0 ps at u_octet3/u_idle.u_elecidle_core_sync.stage1[2]$_DFF_P_/SI
+    flat_timing f16 SS (max RC): setup WNS 18.5 ps TNS 0.0 ps at u_clock_root.u_pll_gate.u_icg/ENA, hold WNS 29.7 ps TNS 0.0 ps at u_read_schedule.read_pointer[177]$_SDFFE_PN0P_/SI
+    flat_timing f16 FF (min RC): setup WNS 319.6 ps TNS 0.0 ps at ll_phase, hold WNS 10.6 ps TNS 0.0 ps at u_octet3/u_idle.u_elecidle_core_sync.stage1[2]$_DFF_P_/SI
+    flat_timing scan_shift SS (max RC): setup WNS 4173.4 ps TNS 0.0 ps at scan_out[121], hold WNS 34.8 ps TNS 0.0 ps at u_deskew_engine.u_engine_pipeline.apb_word1[22]$_DFF_P_/SI
+    flat_timing scan_shift FF (min RC): setup WNS 4368.5 ps TNS 0.0 ps at scan_out[121], hold WNS 12.2 ps TNS 0.0 ps at u_deskew_engine.port_locked[0]$_SDFF_PN0_/D
+    CHECK flat_timing FAIL -174.1ps 0ps
+
+Flat timing reads setup as sign-off does and meets hold in every mode at SS and FF, including the partitions' own
+paths, whose worst is +10.6 ps inside ``u_octet3``. The top's SLVT share is 3.0% (2,128 of 71,331 cells). Idle
+power, latency and the four-state reset check were not run on top-S.
 
 What this says
 --------------

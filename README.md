@@ -97,8 +97,9 @@ pass; `clock-insertion`, `ram-drop` and utilization fail (above); flat timing di
 sessions read setup -100.4 ps in f32 SS, as sign-off does), so it has no verdict there. On top-S, 26 sign-off
 checks pass, among them routing, LVS, DRC, parasitics and clocks, and slack, electrical and ir stay open on their
 pending rows; SLVT share (3.0%), scan shift (164 chains, 0 mismatched bits) and clock slew pass, `clock-insertion`,
-`ram-drop` and utilization fail (above), and flat timing, idle power, latency and the four-state reset check were not
-run on top-S.
+`ram-drop` and utilization fail (above); flat timing reads setup -174.1 ps in f32 SS, as sign-off does, and meets
+hold in every mode at SS and FF (+10.6 ps inside `u_octet3`); idle power, latency and the four-state reset check
+were not run on top-S.
 
 Open (each in signoff/pending with its figure):
 
