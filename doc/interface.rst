@@ -38,7 +38,8 @@ Port                             Dir   Width    Clock        Description
 ================================ ===== ======== ============ ===================================================
 
 The ``ll_`` bus has no backpressure. A segment whose valid bit is low holds its previous data, port and byte
-enables. In f16 ``ll_`` is launched by ``core_div2``.
+enables, except that a core reset clears its port and byte enables to 0; its data is undefined until its first word.
+In f16 ``ll_`` is launched by ``core_div2``.
 
 Partition ports
 ---------------
@@ -64,18 +65,19 @@ Port                 Dir   Width  Clock     Description
 ``scan_*``           -     -      scan_clk  as at the top, OCTET_SCAN_CHAINS chains
 ==================== ===== ====== ========= ================================================================
 
-Every ``lane_`` output comes from a flop. Every ``cfg_`` input changes only while the lanes that it affects are down.
+Every ``lane_`` output comes from a flop. ``cfg_rate_f16`` changes only while the lanes are down; a change of
+``cfg_lane_number`` takes effect at the lane's next EIEOS.
 
 Registers
 ---------
 
-APB transfers are 32 bits wide at word-aligned byte addresses. PREADY is low while the access crosses into the core
-domain and back: 4 ``apb_clk`` cycles of the access phase for a register and up to 5 for CONTEXT at f32, 5 to 6 at
-f16. The crossing starts in the access phase.
-It stays low longer while the core domain is in reset or initializing its context. An unmapped address, or one whose
-bits 1:0 are not zero, reads 0 and sets PSLVERR, and a write there has no effect. A write to a read-only register
-(ID, STATUS, LANE_LOCK, PORT_LOCK) has no effect and sets PSLVERR. Bits that a register does not define are ignored
-on a write and read 0.
+APB transfers are 32 bits wide at word-aligned byte addresses. PREADY is low for 4 ``apb_clk`` cycles of the access
+phase for a register and 4 or 5 for CONTEXT at f32, and for 4 or 5 for a register and 5 or 6 for CONTEXT at f16. The
+crossing starts in the access phase. It stays low longer while the core domain is in reset or initializing its
+context, and by up to three cycles for a transfer that opens in the first two ``apb_clk`` cycles after
+``apb_presetn`` rises. An unmapped address, or one whose bits 1:0 are not zero, reads 0 and sets PSLVERR, and a write
+there has no effect. A write to a read-only register (ID, STATUS, LANE_LOCK, PORT_LOCK) has no effect and sets
+PSLVERR. Bits that a register does not define are ignored on a write and read 0.
 
 =================== ============= ====== ================================================================
 Address             Name          Access Fields
@@ -89,9 +91,10 @@ Address             Name          Access Fields
 ``400h``-``5FCh``   CONTEXT       RW     entry e, RAM r, word w at 400h + 16e + 8r + 4w
 =================== ============= ====== ================================================================
 
-PORT_CFG resets to 0. A RETRAIN bit of a port that is not active has no effect. Port p is active when it is
-enabled, its width divides 2p (x2 any p, x4 p even, x8 p a multiple of 4, x16 p 0 or 8), and no lower-numbered active port holds one of its lanes. A write to a PORT_CFG register restarts
-acquisition of every port whose active bit, width or reversal changes.
+PORT_CFG resets to 0 on ``core_rst_n``; ``apb_presetn`` leaves it. A RETRAIN bit of a port that is not active has no
+effect. Port p is active when it is enabled, its width divides 2p (x2 any p, x4 p even, x8 p a multiple of 4, x16 p 0
+or 8), and no lower-numbered active port holds one of its lanes. A write to a PORT_CFG register restarts acquisition
+of every port whose active bit, width or reversal changes.
 
 CONTEXT word 0 is bits 31:0 of the entry and word 1 bits 45:32 (in its bits 13:0). Entries 0-15 are the ports'
 active contexts and read only: a write there sets PSLVERR and has no effect. Entries 16-31 are the shadows, written

@@ -135,8 +135,10 @@ worst case depends on the spacing of the EIEOS, since a block of 130 bits is clo
 over every start position and group phase, lock takes up to 17 EIEOS when they come back to back, 11 at one EIEOS
 every 33 blocks (every 32 training sets) and 17 at one every 65 blocks. Those counts come from enumerating the group
 schedule, not from the bench. Gaps in ``rx_valid`` during training shift the compared group against the stream, so
-these counts hold for gap-free training only. The first 31 bit positions after a
-loss of lock are not compared, so an EIEOS that starts there is missed and the next one locks.
+these counts hold for gap-free training only. They hold for EIEOS back to back or one every 33 or 65 blocks. At a
+spacing of a whole multiple of 32 blocks a lane can fail to lock. When a 16-symbol SKP falls between two EIEOS, so
+that they come 34 blocks apart, lock takes up to 7 EIEOS, counted the same way. The first 31 bit positions after a
+loss of lock are not compared, so an EIEOS that starts there is missed.
 
 On a match the lane is locked, and the matched header starts the first block. A locked lane loses lock when four
 blocks in a row have a framing error, when a SKP has no end symbol, when its FIFO overflows, or when its
@@ -215,10 +217,11 @@ the address of the lane's first data word after the marker.
 Read schedule
 ~~~~~~~~~~~~~
 
-Core cycles alternate between even and odd from the end of reset. Even cycles serve ports 0 to 7 (lanes 0-15),
-odd cycles ports 8 to 15 (lanes 16-31). In a cycle of its half, a locked port reads when every one of its lanes holds
-an unread word (``wp[L]`` differs from the running read pointer ``rp[L]``). It then reads one word from each lane, at
-address 32h + ``rp[L][4:0]``, and every ``rp[L]`` of the port advances by one. The reads of one cycle fill at most
+Core cycles alternate between even and odd from the end of reset, counted on the top's datapath clock, which stops
+while every octet is idle. Even cycles serve ports 0 to 7 (lanes 0-15), odd cycles ports 8 to 15 (lanes 16-31). In
+a cycle of its half, a locked port reads when every one of its lanes holds an unread word (``wp[L]`` differs from the
+running read pointer ``rp[L]``). It then reads one word from each lane, at address 32h + ``rp[L][4:0]``, and every
+``rp[L]`` of the port advances by one. The reads of one cycle fill at most
 the 8 segments, since every port of the half owns its own RAMs. A read and a write of one RAM never meet on one
 address, because the write slot of each half is the other half's read cycle.
 
@@ -239,7 +242,8 @@ permutes bytes inside each segment.
 
 For each segment of a port read in a cycle, ``ll_seg_valid[s]`` is 1, ``ll_seg_port[4s+3:4s]`` is p, and
 ``ll_byte_en[16s+j]`` is 1 unless byte j came from a lane whose block had a framing error. A segment whose
-``ll_seg_valid`` bit is 0 holds its previous data, port and byte enables.
+``ll_seg_valid`` bit is 0 holds its previous data, port and byte enables, except that a core reset clears its port
+and byte enables to 0; its data is undefined until its first word.
 
 Deskew
 ~~~~~~
@@ -295,7 +299,8 @@ RAM       Bits        Field
 ========= =========== ============================================================================
 0         39:0        captured pointer of the port's lane i in bits 5i+4:5i (lanes 0-7)
 0         41:40       state: 0 idle, 1 acquiring, 2 locked
-0         43:42       marker type of the current round: 0 none yet, 1 SKP, 2 EIEOS, 3 SDS
+0         43:42       marker type of the current round: 1 SKP, 2 EIEOS, 3 SDS, and 0 when no round is open;
+                      after a timer expiry it can keep the expired round's type
 0         45:44       error count, bits 1:0
 1         39:0        captured pointer of the port's lane 8+i in bits 5i+4:5i (lanes 8-15)
 1         45:40       error count, bits 7:2
@@ -304,7 +309,9 @@ RAM       Bits        Field
 The error count saturates at 255. It counts every restart that an error causes on a port that is not idle: a
 mismatch on a locked port, a second report from one lane, a marker of another type than the round's, a framing
 error while the port is not locked, an overrun, a lane losing block lock, a buffer overflow, and a timer expiry on a
-locked port. A timer expiry on a port that is still acquiring is not counted.
+locked port. A timer expiry on a port that is still acquiring is not counted. A block with a framing error, a lane's
+loss of lock and each other cause raise one restart request, and requests that meet before the port's next slot count
+as one restart.
 
 Flops hold, for each lane, one pending marker event (code and captured pointer) and the reported flag, and for
 each port the locked flag, the running read pointers and the acquisition timer. One flag per lane is needed because
@@ -416,8 +423,9 @@ the constraints bound it by one core period of data delay with no hold check, as
 
 In f16 the link layer must capture ``ll_`` on the rising edges of ``core_div2``. The station gives the phase at the
 boundary: ``ll_phase`` is a registered copy of the divider, launched by ``core_pll``, and is high in the
-``core_pll`` cycle that ends with a rising edge of ``core_div2``. A link layer that runs from the same PLL samples it
-to align its own divider. In f32 the bus is launched by ``core_pll`` and ``ll_phase`` can be ignored.
+``core_pll`` cycle that ends with a rising edge of ``core_div2``. ``ll_phase`` is low while ``core_rst_n`` is
+asserted and alternates from the fourth ``core_pll`` cycle after it rises. A link layer that runs from the same PLL
+samples it to align its own divider. In f32 the bus is launched by ``core_pll`` and ``ll_phase`` can be ignored.
 
 ``ctl_rate_f16`` may change only while every port is down and every lane is in electrical idle. The switch to the new
 clock takes effect within eight ``core_pll`` cycles, without a short pulse.
