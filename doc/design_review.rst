@@ -60,9 +60,9 @@ S2           In f16 the link layer sees neither ``core_div2``    serious   Outpu
              nor its phase, and may capture each word on the               ``core_pll``, specified for the link layer.    (top SDC)
              wrong edge or twice.
 S3           SKP then SDS on a x2 port with 6 cycles of skew.    serious   A lane reports a marker only when the block    bench ``test=skew``, ``test=markers``
-             Lane 0's second marker arrives before lane 1's                before it was no marker and had no framing
-             first, acquisition restarts twice, and data is lost           error, so a run of markers reports once.
-             until the next SKP.
+             Lane 0's second marker arrives before lane 1's                before it was no marker, so a run of markers
+             first, acquisition restarts twice, and data is lost           reports once. A block with a framing error
+             until the next SKP.                                           ends the lane's lock.
 S4           The acquisition timer in the context RAM advances   serious   One timer per port in flops, counting every    bench ``test=skew``
              only at marker events, so lanes lock on different             cycle, whose expiry clears the port's reported
              SKPs after a retrain.                                         flags and pending events directly.

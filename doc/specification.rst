@@ -85,7 +85,9 @@ with a 23-bit state ``s``:
        s = ((s << 1) & 0x7FFFFF) ^ (out ? 0x210125 : 0)
 
 The state advances by 128 bits for every data block and for every ordered set other than SKP, which leaves it
-unchanged. After each EIEOS the state is loaded with the seed of the lane's logical lane number modulo 8:
+unchanged. A block with a framing error advances it as a data block and ends the lane's lock, so the state is next
+used after the EIEOS on which the lane locks again. After each EIEOS the state is loaded with the seed of the
+lane's logical lane number modulo 8:
 
 ============ ======== ======== ======== ======== ======== ======== ======== ========
 Lane mod 8   0        1        2        3        4        5        6        7
@@ -114,9 +116,13 @@ for its partner. The gearbox takes one block of
 than core_clk before an entry is lost (130/128 = 1.0156). The station is specified for a pclk offset of at most
 300 ppm either way, as PCIe allows with independent reference clocks. A pair that arrives when the FIFO is full is
 dropped, and the next entry carries a gap flag. When the core side pops it, the lane drops its buffered bits and its
-lock and searches again. Words before the gap are still delivered. While a lane searches it consumes 32 bits a
-cycle, so with pclk 300 ppm fast a search that lasts over about 26,000 cycles also overflows, which only restarts
-the search.
+lock and searches again. Words before the gap are still delivered.
+
+While a lane searches it consumes exactly 32 bits a cycle, so with pclk fast its FIFO fills. The search therefore
+drops its buffered bits and restarts, as after a gap, once an entry has waited in the FIFO for four cycles in a row.
+At 300 ppm fast the FIFO gains one entry about every 6,700 cycles, and each restart drops one to two entries. This
+keeps the FIFO one entry short of its full mark, so that the jump to the block boundary when the lane locks (1 to
+64 bits) cannot overflow it.
 
 Block alignment
 ~~~~~~~~~~~~~~~
@@ -140,10 +146,14 @@ spacing of a whole multiple of 32 blocks a lane can fail to lock. When a 16-symb
 that they come 34 blocks apart, lock takes up to 7 EIEOS, counted the same way. The first 31 bit positions after a
 loss of lock are not compared, so an EIEOS that starts there is missed.
 
-On a match the lane is locked, and the matched header starts the first block. A locked lane loses lock when four
-blocks in a row have a framing error, when a SKP has no end symbol, when its FIFO overflows, or when its
-electrical-idle input has been seen (below). Lock is then searched again. The first three blocks of such a run are
-sent with ``lane_error``, and lock drops at the fourth block's header, whose words are not sent.
+On a match the lane is locked, and the matched header starts the first block. A locked lane loses lock at the
+header after a block with a framing error, when a SKP has no end symbol, when its FIFO overflows, or when its
+electrical-idle input has been seen (below). Lock is then searched again. The block with the framing error is sent
+with ``lane_error``, and the words of the block whose header ends the lock are not sent. A framing error can hide an
+ordered set, which the lane would then have written as data, and it can leave the descrambler ahead of the
+transmitter's. The lane is therefore only trusted again after it has locked on an EIEOS, which reseeds it, and its
+port has acquired anew. In a PCIe link the framing error also sends the link to recovery, whose training carries
+that EIEOS.
 
 Gearbox, descrambler and marker tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,13 +162,13 @@ The gearbox cuts the locked stream into blocks and passes payload words of 32 bi
 
 * A data block gives four words, payload bits 32j to 32j+31 in word j, descrambled. Each leaves with
   ``lane_valid`` set.
-* A block with a framing error is handled as a data block whose four words carry ``lane_error``.
+* A block with a framing error is handled as a data block whose four words carry ``lane_error``. It is the last
+  block before the lane loses lock.
 * An ordered set gives no word. EIEOS, SKP and SDS give one marker cycle: ``lane_valid`` low and ``lane_marker``
-  set to the marker's code (SKP 1, EIEOS 2, SDS 3). A marker is reported only when the block before it arrived
-  without a framing error and was not itself a marker. A SKP followed by an SDS therefore reports the SKP, a pair of
-  EIEOS reports the first, and the EIEOS that locks a lane is not reported. Training sets are not markers, so the
-  EIEOS that follows a TS1 is reported. A marker right after an errored block is not reported, because the errored
-  block was written as data and would place that lane's pointer one block late.
+  set to the marker's code (SKP 1, EIEOS 2, SDS 3). A marker is reported only when the block before it was not
+  itself a marker. A SKP followed by an SDS therefore reports the SKP, a pair of EIEOS reports the first, and the
+  EIEOS that locks a lane is not reported. Training sets are not markers, so the EIEOS that follows a TS1 is
+  reported.
 * The marker cycle is sent at the ordered set's first word, so a SKP that later shows no end symbol has already
   been reported when its lane loses lock. A SKP group is ended only by ``E1h`` or ``78h``, and any other symbol
   continues the SKP.
@@ -226,7 +236,9 @@ the 8 segments, since every port of the half owns its own RAMs. A read and a wri
 address, because the write slot of each half is the other half's read cycle.
 
 A locked port whose lane holds more than 32 unread words (``wp[L] - rp[L]`` over 32, modulo 64) has been overrun.
-The port restarts acquisition.
+The port restarts acquisition. The word in that lane's write stage is about to overwrite the oldest unread word, so
+the port makes no read in the cycle in which the overrun is seen. Nor does a port read in the cycle in which a
+PORT_CFG write changes its settings, since the read would already use the new ones.
 
 Read, unstriping and segment registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +361,9 @@ In a slot of an active port:
 * Retrain. Entry p+16 is copied into entry p. The port then restarts acquisition with the copied pointers and
   error count, a new round, and its flags and pending events cleared.
 
-A restart clears the locked flag in the cycle its cause is seen, so the port reads no further word. It clears the
+A restart clears the locked flag at the end of the cycle in which the engine sees its cause, so the port reads no
+further word after that cycle. An overrun and a change of settings stop the reads in that cycle as well (Read
+schedule). It clears the
 reported flags and drops the events taken in its slot. Events that arrive later stay pending. The state becomes
 acquiring and the error count is updated in the port's next slot. A port that is not active drops its lanes' events,
 its state is idle, and a restart leaves it idle without counting an error. A change of a port's settings is served

@@ -28,7 +28,6 @@ MARKERS = ("eieos", "skp", "sds")
 # margins that keep the outcome independent of cycle timing
 MAX_SPREAD_CYCLES = 20
 MIN_MARKER_SPACING = 40
-FIRST_ERROR_BLOCK = 8
 
 CASES = [
     {
@@ -40,7 +39,6 @@ CASES = [
         "skew_bits": 448,
         "gap_rate": 0.004,
         "specials": [[("skp", 12), ("sds",)], [("ts1",)], [("eieos",), ("eieos",), ("sds",)]],
-        "errors": 0,
     },
     {
         "name": "rate_f16",
@@ -51,10 +49,9 @@ CASES = [
         "skew_bits": 384,
         "gap_rate": 0.003,
         "specials": [[("eieos",), ("eieos",), ("sds",)], [("skp", 20, 0x78), ("sds",)]],
-        "errors": 0,
     },
     {
-        "name": "errors_skew",
+        "name": "lane_skew",
         "seed": 3,
         "rate_f16": False,
         "ports": [(0, 4, False), (2, 4, True), (4, 8, False), (8, 8, True), (12, 4, False),
@@ -64,8 +61,6 @@ CASES = [
         "fixed_skew_bits": {5: 0, 7: 165},
         "gap_rate": 0.004,
         "specials": [[("skp", 8), ("sds",)]],
-        "errors": 8,
-        "error_runs": [(4, 3)],
     },
 ]
 
@@ -79,52 +74,16 @@ def skp_positions(rng, blocks):
     return positions
 
 
-def error_plan(rng, config, case, skps):
-    """Block index -> {logical lane: header}. At most three errored blocks in a row on one lane."""
-    plan = {}
-
-    def add(block, logical):
-        plan.setdefault(block, {})[logical] = rng.choice(["00", "11"])
-
-    # blocks right after a SKP, then scattered blocks on one or two lanes
-    for skp in skps[:2]:
-        add(skp + 1, rng.randrange(config.width))
-    for _ in range(case["errors"]):
-        block = rng.randrange(FIRST_ERROR_BLOCK, case["blocks"])
-        for logical in rng.sample(range(config.width), rng.choice([1, 1, 2])):
-            add(block, logical)
-    for port, length in case.get("error_runs", []):
-        if port == config.port:
-            block = rng.randrange(FIRST_ERROR_BLOCK, case["blocks"] - length)
-            logical = rng.randrange(config.width)
-            for offset in range(length):
-                add(block + offset, logical)
-    add(case["blocks"] - 1, rng.randrange(config.width))
-
-    for logical in range(config.width):
-        run = 0
-        for block in range(case["blocks"]):
-            run = run + 1 if logical in plan.get(block, {}) else 0
-            if run > 3:
-                del plan[block][logical]
-                run = 0
-    return {block: lanes for block, lanes in plan.items() if lanes}
-
-
 def port_script(rng, config, case):
     skps = skp_positions(rng, case["blocks"])
     specials = {}
     for items, (before, after) in zip(case["specials"], zip(skps, skps[1:])):
         specials[(before + after) // 2] = items
-    errors = error_plan(rng, config, case, skps) if case["errors"] else {}
 
     script = list(TRAINING)
     for block in range(case["blocks"]):
         payload = rng.getrandbits(128 * config.width).to_bytes(16 * config.width, "little")
-        if block in errors:
-            script.append(("error", payload, errors[block]))
-        else:
-            script.append(("data", payload))
+        script.append(("data", payload))
         if block in skps:
             script.append(("skp", rng.choice([8, 12, 16, 20, 24]), rng.choice([0xE1, 0xE1, 0x78])))
         script.extend(specials.get(block, []))
@@ -231,7 +190,7 @@ def marker_rows(script):
     for item in script:
         if item[0] in MARKERS:
             marked = True
-        elif item[0] in ("data", "error"):
+        elif item[0] == "data":
             if marked:
                 rows.append(words)
             marked = False

@@ -17,7 +17,6 @@ HEADER_DATA = "01"
 HEADER_ORDERED_SET = "10"
 
 BLOCK_BITS = 130
-FRAMING_ERRORS_TO_UNLOCK = 4
 
 
 def keystream(state, count=128):
@@ -147,7 +146,6 @@ def receive_lane(bits, lane_number, rate_f16=False):
         events.append(LaneEvent("lock", end=position))
         state = seed(lane_number)
         reported = False
-        errors_in_row = 0
 
         # block loop
         while True:
@@ -157,7 +155,6 @@ def receive_lane(bits, lane_number, rate_f16=False):
 
             if header == HEADER_ORDERED_SET:
                 symbol = from_bits(bits[position + 2:position + 10])
-                errors_in_row = 0
 
                 if symbol == SYMBOL_SKP:
                     groups = _skp_groups(bits, position)
@@ -185,19 +182,17 @@ def receive_lane(bits, lane_number, rate_f16=False):
                     reported = True
                 continue
 
-            # data block, or framing error handled as one
+            # data block, or framing error handled as one and then ending the lock
             error = header != HEADER_DATA
-            errors_in_row = errors_in_row + 1 if error else 0
-            if errors_in_row == FRAMING_ERRORS_TO_UNLOCK:
-                position += BLOCK_BITS
-                events.append(LaneEvent("unlock", end=position))
-                break
             mask, state = keystream(state)
             plain = from_bits(bits[position + 2:position + BLOCK_BITS]) ^ mask
             position += BLOCK_BITS
             for j in range(4):
                 events.append(LaneEvent("word", (plain >> (32 * j)) & 0xFFFFFFFF, error, position))
             reported = False
+            if error:
+                events.append(LaneEvent("unlock", end=position))
+                break
 
 
 def _skp_fits(bits, position):

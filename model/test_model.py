@@ -94,7 +94,7 @@ def test_report_once():
         ([("eieos",), data, ("skp", 12), data, ("skp", 24, 0x78), data], [MARKER_EIEOS, MARKER_SKP, MARKER_SKP]),
         ([("eieos",), data, ("ts1",), data], [MARKER_EIEOS]),
         ([("eieos",), data, ("sds",), ("eieos",), data], [MARKER_EIEOS, MARKER_SDS]),
-        ([("eieos",), data, ("error", bytes(16), "11"), ("skp", 8), data], [MARKER_EIEOS, MARKER_SKP]),
+        ([("eieos",), data, ("error", bytes(16), "11"), ("skp", 8), data], [MARKER_EIEOS]),
     ]
     for blocks, expected in cases:
         assert markers_of(lane_events(blocks)) == expected, blocks
@@ -127,17 +127,19 @@ def test_rate_patterns():
 
 
 def test_framing_errors():
+    # the errored block is sent with its error flag, and the lock ends at the next header
     payload = bytes(range(16, 32))
-    three = [("eieos",)] + [("error", payload, "00")] * 3 + [("data", payload)]
-    events = lane_events(three)
-    assert [event.error for event in events if event.kind == "word"] == [True] * 12 + [False] * 4
-    assert words_of(events)[:4] == words_of(events)[12:]
-    assert "unlock" not in [event.kind for event in events]
+    blocks = [("eieos",), ("data", payload), ("error", payload, "00"), ("skp", 8), ("data", payload)]
+    events = lane_events(blocks)
+    assert [event.error for event in events if event.kind == "word"] == [False] * 4 + [True] * 4
+    assert [event.kind for event in events][-1] == "unlock"
+    assert events[-1].end == 40 + 3 * 130
 
-    four = [("eieos",)] + [("error", payload, "11")] * 4 + [("data", payload)]
-    events = lane_events(four)
-    assert [event.kind for event in events].count("word") == 12
-    assert events[-1].kind == "unlock"
+    # the search resumes at that header and locks again on the next eieos
+    blocks = [("eieos",), ("error", payload, "11"), ("ts1",), ("eieos",), ("data", payload)]
+    events = lane_events(blocks)
+    assert [event.kind for event in events].count("lock") == 2
+    assert words_of(events)[4:] == words_of(lane_events([("eieos",), ("data", payload)]))
 
 
 def test_skp_lengths():

@@ -42,13 +42,16 @@ module block_gearbox
   logic        block_data;
   logic        block_error;
   logic [1:0]  block_marker;
-  logic [1:0]  error_count;
+  logic        block_failed;
+  logic [1:0]  backlog;
   logic        idle_seen;
 
   logic [5:0]  step_less_one;
   logic [6:0]  advance;
   logic        go;
   logic        consume;
+  logic        searching;
+  logic        skip;
   logic        gap_pop;
   logic        flush;
   logic        restart;
@@ -75,7 +78,6 @@ module block_gearbox
   logic        skp_end;
   logic        block_last;
   logic        skp_broken;
-  logic        error_limit;
   logic        lose;
 
   // bits taken this cycle
@@ -95,7 +97,7 @@ module block_gearbox
   assign go = valid1 | (valid0 & (~advance[6] | advance[5:0] == 6'd0));
   assign consume = go & advance[6];
   assign fifo_pop = ~fifo_empty & (~valid1 | consume);
-  assign gap_pop = fifo_pop & fifo_gap;
+  assign gap_pop = fifo_pop & (fifo_gap | skip);
   assign flush = idle_seen & fifo_empty & ~go;
   assign restart = gap_pop | flush;
   assign jump = match_valid & go;
@@ -138,8 +140,20 @@ module block_gearbox
   assign skp_end = next_symbol == 8'hE1 || next_symbol == 8'h78;
   assign block_last = skp_block ? skp_end : word_index == 3'd3;
   assign skp_broken = ~header & skp_block & ~skp_end & word_index == 3'd5;
-  assign error_limit = header & current_error & error_count == 2'd3;
-  assign lose = block_step & (skp_broken | error_limit);
+  assign lose = block_step & (skp_broken | (header & block_failed));
+
+  // search backlog
+  // A search takes exactly the line rate, so with pclk fast the fifo fills. Once an entry has waited four cycles
+  // in a row, the buffered bits are dropped and the search restarts, which keeps room in the fifo for the lock.
+  assign searching = ~locked & ~match_valid;
+  assign skip = searching & backlog == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset | restart | ~searching | fifo_empty)
+      backlog <= 2'd0;
+    else if (backlog != 2'd3)
+      backlog <= backlog + 2'd1;
+  end
 
   // buffer of two fifo entries
   always_ff @(posedge clk) begin
@@ -178,18 +192,18 @@ module block_gearbox
     if (reset | restart) begin
       locked <= 1'b0;
       header <= 1'b0;
-      error_count <= 2'd0;
+      block_failed <= 1'b0;
     end else if (jump) begin
       locked <= 1'b1;
       header <= 1'b1;
-      error_count <= 2'd0;
+      block_failed <= 1'b0;
     end else if (lose) begin
       locked <= 1'b0;
       header <= 1'b0;
     end else if (block_step) begin
       if (header) begin
         header <= 1'b0;
-        error_count <= current_error ? error_count + 2'd1 : 2'd0;
+        block_failed <= current_error;
       end else if (block_last) begin
         header <= 1'b1;
       end

@@ -324,14 +324,23 @@ module deskew_engine (
     .rd_data(ram1_rdata)
   );
 
-  // ram port discipline
+  // ram port discipline and port flags
+  // The checks wait for a first reset, since a random start can hold any flags before the reset acts.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(select_valid && in_pipeline[select_port]));
       assert (!ram_read || init_done);
       assert (32'(init_write) + 32'(engine_write) + 32'(apb_write) <= 32'd1);
       assert (!(select_valid && apb_read));
       assert (!(ram_read && (ram0_write || ram1_write) && ram_read_entry == ram_write_entry));
+      assert ((restart_flag & locked) == '0);
     end
   end
 

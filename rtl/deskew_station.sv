@@ -331,6 +331,7 @@ module deskew_station
     .port_width(port_width),
     .port_reversed(port_reversed),
     .port_locked(port_locked),
+    .port_restart(port_restart),
     .write_pointer(write_pointer),
     .write_pending(write_pending),
     .load_valid(load_valid),

@@ -52,9 +52,9 @@ module lane_output
   );
 
   // marker tag and ordered-set drop
-  // A marker is reported only when the block before it was received without a
-  // framing error and was not a marker. The eieos that locks the lane has no
-  // such block, and a marker behind an errored block may be the second of a run.
+  // A marker is reported only when the block before it was not a marker. The
+  // eieos that locks the lane has no such block. An errored block ends the lock,
+  // so no marker follows one.
   assign data_word = word_valid & word_data;
   assign block_start = word_valid & word_first;
   assign ordered_set_marker = block_start & ~word_data & word_marker != MARKER_NONE;
@@ -64,7 +64,7 @@ module lane_output
     if (reset | ~word_lock)
       marker_allowed <= 1'b0;
     else if (block_start)
-      marker_allowed <= ~word_error & word_marker == MARKER_NONE;
+      marker_allowed <= word_marker == MARKER_NONE;
   end
 
   // output register

@@ -8,6 +8,7 @@ module read_schedule (
   input  logic [31:0]  port_width,
   input  logic [15:0]  port_reversed,
   input  logic [15:0]  port_locked,
+  input  logic [15:0]  port_restart,
 
   // lanes
   input  logic [191:0] write_pointer,
@@ -151,7 +152,9 @@ module read_schedule (
         endcase
       end
 
-      assign serve[q] = port_active[P] & port_locked[P] & ready[q] & ~loading[q];
+      // The engine clears the locked flag one cycle after a settings change and two after an overrun, so the
+      // port stops reading here in the cycle that either cause appears.
+      assign serve[q] = port_active[P] & port_locked[P] & ~port_restart[P] & ready[q] & ~loading[q] & ~port_overfull[q];
       assign overrun_now[P] = port_active[P] & port_locked[P] & port_overfull[q];
     end
 

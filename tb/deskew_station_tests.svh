@@ -1624,8 +1624,8 @@
     end
     core_cycles(300);
 
-    // From its first row on, a port delivers the rest of its section. A framing error after each of the first two
-    // SKPs of errors_skew can leave only the third SKP for the acquisition, so three quarters are asked for.
+    // From its first row on, a port delivers the rest of its section. A port can acquire at a later marker than
+    // the first, so three quarters are asked for.
     for (int p = 0; p < 16; p++)
       if (config_words[35 + p] != 0) begin
         int delivered;
@@ -1645,7 +1645,7 @@
     end else begin
       play_case("mixed_f32");
       play_case("rate_f16");
-      play_case("errors_skew");
+      play_case("lane_skew");
     end
   endtask
 
