@@ -20,8 +20,8 @@ LEAD_WORDS = 16
 END_IDLE_CYCLES = 64
 FLUSH_BLOCKS = 12
 SPARE_BLOCKS = 24
-# An aligner of 8 offsets can need 17 back-to-back EIEOS before it locks. Every cycle without a valid word moves
-# its compared group as well, so the training carries a margin for the gaps.
+# An aligner of 8 offsets can need 18 back-to-back EIEOS to lock after a reset. A cycle without a valid word moves
+# its compared group against the stream and voids that count, so the training is sent without gaps.
 TRAINING = [("eieos",)] * 24 + [("ts1",)] * 4 + [("sds",)]
 MARKERS = ("eieos", "skp", "sds")
 
@@ -103,6 +103,7 @@ def build_case(case):
     scripts = {}
     streams = {}
     needed = {}
+    training = {}
     for config in active:
         scripts[config.port] = port_script(rng, config, case)
         for lane, bits in encode_port(config, scripts[config.port], rate_f16).items():
@@ -110,6 +111,7 @@ def build_case(case):
             prefix = "0" * (32 * LEAD_WORDS + skew)
             streams[lane] = bits_to_words(prefix + bits)
             needed[lane] = -(-(len(prefix) + len(bits) - SPARE_BLOCKS * BLOCK_BITS) // 32)
+            training[lane] = -(-(len(prefix) + len(TRAINING) * BLOCK_BITS) // 32)
 
     # valid words per pclk cycle
     gaps = {}
@@ -119,7 +121,7 @@ def build_case(case):
         delivered = 0
         pattern = []
         while delivered < needed[lane]:
-            valid = rng.random() >= case["gap_rate"]
+            valid = rng.random() >= case["gap_rate"] or delivered < training[lane]
             pattern.append(valid)
             delivered += valid
             cycle += 1
