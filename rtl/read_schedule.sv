@@ -41,6 +41,7 @@ module read_schedule (
   logic [31:0][5:0]      occupancy;
   logic [31:0]           available;
   logic [31:0]           overfull;
+  logic [31:0]           at_limit;
   logic [15:0]           overrun_now;
   logic [15:0]           overrun_level;
 
@@ -59,6 +60,14 @@ module read_schedule (
   logic [2:0][7:0][1:0]  record_width;
   logic [2:0][7:0]       record_reversed;
 
+  // a random start holds any state until the first reset, which the checks below wait for
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // cycle parity from the end of reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,6 +82,7 @@ module read_schedule (
     assign occupancy[l] = write_pointer[6*l+:6] + {5'd0, write_pending[l]} - rp[l];
     assign available[l] = write_pending[l] | (write_pointer[6*l+:6] != rp[l]);
     assign overfull[l] = occupancy[l][5] & (occupancy[l][4:0] != 5'd0);
+    assign at_limit[l] = write_pending[l] & (write_pointer[6*l+:6] == {~rp[l][5], rp[l][4:0]});
     assign read_pointer[6*l+:6] = rp[l];
   end
 
@@ -91,10 +101,15 @@ module read_schedule (
     logic [3:0]       overfull_x4;
     logic [1:0]       overfull_x8;
     logic             overfull_x16;
+    logic [7:0]       at_limit_x2;
+    logic [3:0]       at_limit_x4;
+    logic [1:0]       at_limit_x8;
+    logic             at_limit_x16;
     logic [7:0][1:0]  width;
     logic [7:0]       ready;
     logic [7:0]       loading;
     logic [7:0]       port_overfull;
+    logic [7:0]       port_at_limit;
     logic [7:0]       serve;
     logic [7:0][3:0]  claim;
 
@@ -103,23 +118,27 @@ module read_schedule (
       assign ready_x2[g] = &available[16*h+2*g+:2];
       assign loading_x2[g] = |load_valid[16*h+2*g+:2];
       assign overfull_x2[g] = |overfull[16*h+2*g+:2];
+      assign at_limit_x2[g] = |at_limit[16*h+2*g+:2];
     end
 
     for (genvar g = 0; g < 4; g++) begin : group_x4
       assign ready_x4[g] = &ready_x2[2*g+:2];
       assign loading_x4[g] = |loading_x2[2*g+:2];
       assign overfull_x4[g] = |overfull_x2[2*g+:2];
+      assign at_limit_x4[g] = |at_limit_x2[2*g+:2];
     end
 
     for (genvar g = 0; g < 2; g++) begin : group_x8
       assign ready_x8[g] = &ready_x4[2*g+:2];
       assign loading_x8[g] = |loading_x4[2*g+:2];
       assign overfull_x8[g] = |overfull_x4[2*g+:2];
+      assign at_limit_x8[g] = |at_limit_x4[2*g+:2];
     end
 
     assign ready_x16 = &ready_x8;
     assign loading_x16 = |loading_x8;
     assign overfull_x16 = |overfull_x8;
+    assign at_limit_x16 = |at_limit_x8;
 
     // a port reads when all its lanes hold a word, and never while its pointers are loaded
     for (genvar q = 0; q < 8; q++) begin : port
@@ -133,28 +152,41 @@ module read_schedule (
             ready[q] = ready_x2[q];
             loading[q] = loading_x2[q];
             port_overfull[q] = overfull_x2[q];
+            port_at_limit[q] = at_limit_x2[q];
           end
           WIDTH_X4: begin
             ready[q] = ready_x4[q/2];
             loading[q] = loading_x4[q/2];
             port_overfull[q] = overfull_x4[q/2];
+            port_at_limit[q] = at_limit_x4[q/2];
           end
           WIDTH_X8: begin
             ready[q] = ready_x8[q/4];
             loading[q] = loading_x8[q/4];
             port_overfull[q] = overfull_x8[q/4];
+            port_at_limit[q] = at_limit_x8[q/4];
           end
           default: begin
             ready[q] = ready_x16;
             loading[q] = loading_x16;
             port_overfull[q] = overfull_x16;
+            port_at_limit[q] = at_limit_x16;
           end
         endcase
       end
 
       // The engine clears the locked flag one cycle after a settings change and two after an overrun, so the
-      // port stops reading here in the cycle that either cause appears.
-      assign serve[q] = port_active[P] & port_locked[P] & ~port_restart[P] & ready[q] & ~loading[q] & ~port_overfull[q];
+      // port stops reading here as soon as either cause appears. A lane first overflows when the word in its write
+      // stage is due on its oldest unread word, and the equality test of that limit keeps the occupancy adder off
+      // the read path; the registered overrun covers the next cycle.
+      assign serve[q] = port_active[P] & port_locked[P] & ~port_restart[P] & ready[q] & ~loading[q]
+                        & ~port_at_limit[q] & ~overrun_level[P];
+
+      always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+          assert (!(overrun_now[P] && !overrun_level[P] && !port_at_limit[q]));
+        end
+      end
       assign overrun_now[P] = port_active[P] & port_locked[P] & port_overfull[q];
     end
 
