@@ -6,8 +6,10 @@ module deskew_station_tb;
   string   test_name = "workload";
   real     core_period = 1.0;
   realtime apb_half = 5.0;
+  realtime apb_shift = 0.0;
   realtime pclk_half[4] = '{0.5, 0.5, 0.5, 0.5};
   realtime pclk_phase[4] = '{0.13, 0.37, 0.61, 0.83};
+  realtime pclk_shift[4] = '{0.0, 0.0, 0.0, 0.0};
   longint unsigned run_seed = 64'd1;
   Prng     rng;
 
@@ -95,6 +97,7 @@ module deskew_station_tb;
   // errors and verdict
   int error_count = 0;
   bit finished = 0;
+  string step_note = "";
 
   task automatic finish_fail();
     finished = 1;
@@ -107,6 +110,8 @@ module deskew_station_tb;
       return;
     error_count++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (step_note != "")
+      $display("  during %s", step_note);
     if (error_count >= 6) begin
       finished = 1;
       $display("BENCH FAIL (%0d errors, test %s)", error_count, test_name);
@@ -131,7 +136,8 @@ module deskew_station_tb;
       #(pclk_phase[k]);
       next_edge = $realtime;
       forever begin
-        next_edge += pclk_half[k];
+        next_edge += pclk_half[k] + pclk_shift[k];
+        pclk_shift[k] = 0.0;
         #(next_edge - $realtime);
         pclk[k] = ~pclk[k];
       end
@@ -142,6 +148,10 @@ module deskew_station_tb;
     #(2.7);
     forever begin
       #(apb_half);
+      if (apb_shift > 0.0) begin
+        #(apb_shift);
+        apb_shift = 0.0;
+      end
       apb_clk = ~apb_clk;
     end
   end
@@ -167,6 +177,17 @@ module deskew_station_tb;
   int          vector_line[4] = '{0, 0, 0, 0};
   bit [31:0]   lane_stall = '0;
   bit [31:0]   lane_blank = '0;
+
+  // A lane held back by its PHY catches up with its pace lane afterwards: it takes no gap while it has sent fewer
+  // words than that lane, less the offset they started with.
+  int          lane_pace[32] = '{default: -1};
+  longint      lane_pace_base[32] = '{default: 0};
+
+  function automatic bit catching_up(int lane);
+    int leader;
+    leader = lane_pace[lane];
+    return leader >= 0 && lanes[leader].sent - lanes[lane].sent > lane_pace_base[lane];
+  endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_pipe
     logic [255:0] rx_data = '0;
@@ -199,7 +220,8 @@ module deskew_station_tb;
             rx_valid[i] <= 1'b0;
             rx_data[32*i +: 32] <= '0;
             void'(stream.pop_word());
-          end else if (lane_stall[8 * k + i] || (lane_gaps[8 * k + i] && (gaps_shared ? shared_gap : stream.rng.below(gap_one_in) == 0))) begin
+          end else if (lane_stall[8 * k + i] || (lane_gaps[8 * k + i] && !catching_up(8 * k + i) &&
+                                                 (gaps_shared ? shared_gap : stream.rng.below(gap_one_in) == 0))) begin
             rx_elecidle[i] <= 1'b0;
             rx_valid[i] <= 1'b0;
             rx_data[32*i +: 32] <= 32'(stream.rng.next());
@@ -294,6 +316,17 @@ module deskew_station_tb;
   bit [1:0]  port_last_code[16];
   realtime   port_first_row_time[16];
   realtime   port_last_row_time[16];
+  int        port_slip_base[16][16];
+  bit        port_wrong_reported[16];
+
+  // a port whose setting changed delivers nothing before it acquires at a later marker, though rows read in its
+  // old setting may still drain
+  bit        port_fresh[16];
+  longint    port_marker_floor[16];
+  bit        port_changing[16];
+  bit        port_old_active[16];
+  int        port_old_width[16];
+  bit        port_old_reversed[16];
 
   bit        measure_latency = 0;
   bit        trace_ll = 0;
@@ -311,6 +344,12 @@ module deskew_station_tb;
       port_last_code[p] = 0;
       port_first_row_time[p] = 0;
       port_last_row_time[p] = 0;
+      port_fresh[p] = 0;
+      port_marker_floor[p] = 0;
+      port_changing[p] = 0;
+      port_wrong_reported[p] = 0;
+      for (int l = 0; l < 16; l++)
+        port_slip_base[p][l] = 0;
     end
   endfunction
 
@@ -322,21 +361,62 @@ module deskew_station_tb;
     return -1;
   endfunction
 
-  function automatic bit lane_word_matches(int lane, int position, bit [63:0] data, bit [7:0] enable);
+  // A byte with its enable low may carry anything when it comes from an errored block, or from a row in which some
+  // lane has had a framing error since its last EIEOS. Every other byte must be enabled.
+  function automatic bit lane_word_matches(int lane, int position, bit [63:0] data, bit [7:0] enable, bit lenient);
     lane_item_t item;
     if (position < 0)
       return 0;
     item = lanes[lane].items[position];
-    return item.data == data && enable == (item.error ? 8'h00 : 8'hFF);
+    for (int b = 0; b < 8; b++)
+      if (enable[b]) begin
+        if (item.error || data[8*b +: 8] != item.data[8*b +: 8])
+          return 0;
+      end else if (!item.error && !lenient) begin
+        return 0;
+      end
+    return 1;
   endfunction
 
-  function automatic void consume(int p, int positions[16]);
+  function automatic string reversal_text(bit reversed);
+    string text;
+    text = reversed ? " reversed" : "";
+    return text;
+  endfunction
+
+  function automatic string since_text(bit fresh);
+    string text;
+    text = fresh ? " since its setting changed" : "";
+    return text;
+  endfunction
+
+  function automatic void lanes_of(int p, int width, bit reversed, output int phys[16]);
+    for (int l = 0; l < 16; l++)
+      phys[l] = l >= width ? -1 : reversed ? 2 * p + width - 1 - l : 2 * p + l;
+  endfunction
+
+  function automatic bit row_matches(int phys[16], int width, int positions[16], bit [63:0] data[16], bit [7:0] enable[16]);
+    bit lenient;
+    lenient = 0;
+    for (int l = 0; l < width; l++) begin
+      if (positions[l] < 0)
+        return 0;
+      if (lanes[phys[l]].items[positions[l]].suspect || lanes[phys[l]].items[positions[l]].error)
+        lenient = 1;
+    end
+    for (int l = 0; l < width; l++)
+      if (!lane_word_matches(phys[l], positions[l], data[l], enable[l], lenient))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void consume(int phys[16], int width, int positions[16]);
     realtime newest;
     newest = 0;
-    for (int l = 0; l < port_width[p]; l++) begin
+    for (int l = 0; l < width; l++) begin
       int lane;
       lane_item_t item;
-      lane = physical_lane(p, l);
+      lane = phys[l];
       item = lanes[lane].items[positions[l]];
       if (lanes[lane].capture_time[int'((item.end_bit / 32) % CAPTURE_RING)] > newest)
         newest = lanes[lane].capture_time[int'((item.end_bit / 32) % CAPTURE_RING)];
@@ -352,54 +432,119 @@ module deskew_station_tb;
     end
   endfunction
 
-  // one delivered row of port p: the next words of its lanes, or the first words after a marker that all its lanes hold
+  // Every enabled byte must be the byte that the transmitter sent at its place in port order. A lane that took an
+  // ordered set with a bad header as data stands apart from the others until the port acquires again.
+  function automatic void validate_row(int p, int phys[16], int width, int positions[16], bit [63:0] data[16],
+                                       bit [7:0] enable[16]);
+    int offset[16];
+    int reference;
+    int best;
+    string text;
+
+    for (int l = 0; l < width; l++)
+      offset[l] = lanes[phys[l]].items[positions[l]].slip - port_slip_base[p][l];
+    reference = 0;
+    best = 0;
+    for (int l = 0; l < width; l++)
+      if (offset[l] == 0)
+        best++;
+    for (int l = 0; l < width; l++) begin
+      int count;
+      count = 0;
+      for (int m = 0; m < width; m++)
+        if (offset[m] == offset[l])
+          count++;
+      if (count > best) begin
+        best = count;
+        reference = offset[l];
+      end
+    end
+
+    text = "";
+    for (int l = 0; l < width; l++) begin
+      lane_item_t item;
+      bit wrong;
+      if (enable[l] == 0)
+        continue;
+      item = lanes[phys[l]].items[positions[l]];
+      wrong = 0;
+      for (int b = 0; b < 8; b++)
+        if (enable[l][b] && data[l][8*b +: 8] != item.truth[8*b +: 8])
+          wrong = 1;
+      if (offset[l] != reference)
+        text = {text, $sformatf("\n  logical lane %0d (lane %0d): got %016h en %02h from %0d words out of place against the port's other lanes",
+                                l, phys[l], data[l], enable[l], offset[l] - reference)};
+      else if (wrong)
+        text = {text, $sformatf("\n  logical lane %0d (lane %0d): got %016h en %02h, sent %016h", l, phys[l], data[l],
+                                enable[l], item.truth)};
+    end
+    // one report for a run of wrong rows
+    if (text == "")
+      port_wrong_reported[p] = 0;
+    else if (!port_wrong_reported[p]) begin
+      port_wrong_reported[p] = 1;
+      fail($sformatf("port %0d (x%0d%s) delivered bytes with their enables high that are not its own bytes:%s", p, width,
+                     reversal_text(port_reversed[p]), text));
+    end
+  endfunction
+
+  function automatic void set_slip_base(int p, int phys[16], int width, int positions[16]);
+    for (int l = 0; l < width; l++)
+      port_slip_base[p][l] = lanes[phys[l]].items[positions[l]].slip;
+  endfunction
+
+  // one delivered row of port p: the next words of its lanes, or the first words after a marker that all its lanes
+  // hold; after a change of its setting only the latter, at a marker that came after the change
   function automatic void check_row(int p, bit [63:0] data[16], bit [7:0] enable[16]);
+    int phys[16];
     int positions[16];
     int width;
-    bit ok;
     int lane0;
     width = port_width[p];
+    lanes_of(p, width, port_reversed[p], phys);
 
-    if (port_synced[p]) begin
-      ok = 1;
-      for (int l = 0; l < width; l++) begin
-        positions[l] = next_word(physical_lane(p, l), 0);
-        if (!lane_word_matches(physical_lane(p, l), positions[l], data[l], enable[l]))
-          ok = 0;
-      end
-      if (ok) begin
-        consume(p, positions);
+    if (port_synced[p] && !port_fresh[p]) begin
+      for (int l = 0; l < width; l++)
+        positions[l] = next_word(phys[l], 0);
+      if (row_matches(phys, width, positions, data, enable)) begin
+        validate_row(p, phys, width, positions, data, enable);
+        consume(phys, width, positions);
         port_rows[p]++;
         port_last_row_time[p] = $realtime;
         return;
       end
     end
 
-    lane0 = physical_lane(p, 0);
+    lane0 = phys[0];
     for (int i = 0; i < lanes[lane0].items.size(); i++) begin
       longint id;
+      longint origin;
       if (!lanes[lane0].items[i].marker)
         continue;
       id = lanes[lane0].items[i].id;
-      ok = 1;
-      for (int l = 0; l < width && ok; l++) begin
+      origin = lanes[lane0].items[i].origin;
+      if (port_fresh[p] && origin < port_marker_floor[p])
+        continue;
+      for (int l = 0; l < width; l++) begin
         int lane;
         int found;
-        lane = physical_lane(p, l);
+        lane = phys[l];
         found = -1;
         for (int j = 0; j < lanes[lane].items.size(); j++)
-          if (lanes[lane].items[j].marker && lanes[lane].items[j].id == id) begin
+          if (lanes[lane].items[j].marker && lanes[lane].items[j].origin == origin) begin
             found = j;
             break;
           end
         positions[l] = found < 0 ? -1 : next_word(lane, found);
-        if (!lane_word_matches(lane, positions[l], data[l], enable[l]))
-          ok = 0;
       end
-      if (ok) begin
+      if (row_matches(phys, width, positions, data, enable)) begin
         port_last_code[p] = lanes[lane0].items[i].code;
-        consume(p, positions);
+        port_wrong_reported[p] = 0;
+        set_slip_base(p, phys, width, positions);
+        validate_row(p, phys, width, positions, data, enable);
+        consume(phys, width, positions);
         port_synced[p] = 1;
+        port_fresh[p] = 0;
         port_acquisitions[p]++;
         port_last_id[p] = id;
         if (trace_ll)
@@ -412,14 +557,30 @@ module deskew_station_tb;
       end
     end
 
+    if (port_fresh[p] && port_synced[p]) begin
+      for (int l = 0; l < width; l++)
+        positions[l] = next_word(phys[l], 0);
+      if (row_matches(phys, width, positions, data, enable)) begin
+        string text;
+        text = $sformatf("port %0d delivered its next row in its new setting (x%0d%s) before it acquired again:", p, width,
+                         reversal_text(port_reversed[p]));
+        for (int l = 0; l < width; l++)
+          text = {text, $sformatf("\n  logical lane %0d (lane %0d): %016h en %02h", l, phys[l], data[l], enable[l])};
+        fail(text);
+        consume(phys, width, positions);
+        port_rows[p]++;
+        return;
+      end
+    end
+
     begin
       string text;
-      text = $sformatf("port %0d (x%0d%s) delivered a row that is neither its next row nor the first row after a common marker",
-                       p, width, port_reversed[p] ? " reversed" : "");
+      text = $sformatf("port %0d (x%0d%s) delivered a row that is neither its next row nor the first row after a common marker%s",
+                       p, width, reversal_text(port_reversed[p]), since_text(port_fresh[p]));
       for (int l = 0; l < width; l++) begin
         int lane;
         int position;
-        lane = physical_lane(p, l);
+        lane = phys[l];
         position = next_word(lane, 0);
         text = {text, $sformatf("\n  logical lane %0d (lane %0d): got %016h en %02h, next expected %s", l, lane, data[l], enable[l],
                                 position < 0 ? "none" : $sformatf("%016h err %0d", lanes[lane].items[position].data,
@@ -434,6 +595,33 @@ module deskew_station_tb;
       end
       fail(text);
     end
+  endfunction
+
+  // A row that a port read in its old setting may still leave after the setting changed.
+  function automatic bit drain_old_row(int q);
+    int phys[16];
+    int positions[16];
+    int width;
+    bit [63:0] data[16];
+    bit [7:0] enable[16];
+    width = port_old_width[q];
+    if (!port_synced[q])
+      return 0;
+    for (int s = 0; s < 8; s++)
+      if ((ll_seg_valid[s] && ll_seg_port[4*s +: 4] == 4'(q)) != (s >= q % 8 && s < q % 8 + width / 2))
+        return 0;
+    extract_row(q, width, data, enable);
+    lanes_of(q, width, port_old_reversed[q], phys);
+    for (int l = 0; l < width; l++)
+      positions[l] = next_word(phys[l], 0);
+    if (!row_matches(phys, width, positions, data, enable))
+      return 0;
+    validate_row(q, phys, width, positions, data, enable);
+    consume(phys, width, positions);
+    port_rows[q]++;
+    if (trace_ll)
+      $display("%0.1f ns: port %0d row in its old setting", $realtime, q);
+    return 1;
   endfunction
 
   // expected segments of a reference case, and the lines at which a port may start: the first line of each port word
@@ -506,6 +694,23 @@ module deskew_station_tb;
       monitor_sample();
   end
 
+  function automatic void extract_row(int q, int width, output bit [63:0] data[16], output bit [7:0] enable[16]);
+    for (int k = 0; k < 8 * width; k++) begin
+      int s;
+      int j;
+      s = q % 8 + k / 16;
+      j = k % 16;
+      data[k % width][8*(k / width) +: 8] = ll_data[128*s + 8*j +: 8];
+      enable[k % width][k / width] = ll_byte_en[16*s + j];
+    end
+  endfunction
+
+  function automatic bit owns_segment(int q, int s);
+    if (port_active[q] && s >= q % 8 && s < q % 8 + port_width[q] / 2)
+      return 1;
+    return port_changing[q] && port_old_active[q] && s >= q % 8 && s < q % 8 + port_old_width[q] / 2;
+  endfunction
+
   function automatic void monitor_sample();
     int owner[8];
     bit [15:0] ports_seen;
@@ -553,7 +758,7 @@ module deskew_station_tb;
         q = int'(ll_seg_port[4*s +: 4]);
         owner[s] = q;
         ports_seen[q] = 1;
-        if (!port_active[q] || s < q % 8 || s >= q % 8 + port_width[q] / 2)
+        if (!owns_segment(q, s))
           fail($sformatf("segment %0d valid for port %0d, which does not own it", s, q));
         if (half < 0)
           half = q / 8;
@@ -585,20 +790,19 @@ module deskew_station_tb;
       bit [63:0] data[16];
       bit [7:0] enable[16];
       int width;
-      if (!ports_seen[q] || !port_active[q] || port_ignore[q])
+      if (!ports_seen[q] || port_ignore[q])
+        continue;
+      if (port_changing[q] && port_old_active[q] && drain_old_row(q)) begin
+        delivered_bytes += 8 * port_old_width[q];
+        continue;
+      end
+      if (!port_active[q])
         continue;
       width = port_width[q];
       for (int s = q % 8; s < q % 8 + width / 2; s++)
         if (!ll_seg_valid[s] || ll_seg_port[4*s +: 4] != 4'(q))
           fail($sformatf("port %0d delivered without all of its segments (valid %02h)", q, ll_seg_valid));
-      for (int k = 0; k < 8 * width; k++) begin
-        int s;
-        int j;
-        s = q % 8 + k / 16;
-        j = k % 16;
-        data[k % width][8*(k / width) +: 8] = ll_data[128*s + 8*j +: 8];
-        enable[k % width][k / width] = ll_byte_en[16*s + j];
-      end
+      extract_row(q, width, data, enable);
       delivered_bytes += 8 * width;
       if (trace_ll)
         $display("%0.1f ns: sample %0d port %0d valid %02h", $realtime, sample_count, q, ll_seg_valid);

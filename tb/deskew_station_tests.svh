@@ -753,6 +753,79 @@
       apb_check(context_address(p, 1, 1), shadow[p][3]);
     end
     check_port_lock(16'h0000);
+    test_setting_changes();
+  endtask
+
+  // A write of PORT_CFG[p] that changes the port's width or reversal. From the write on, the port may still drain
+  // rows read in its old setting, and its next row in the new one must follow a marker sent after the write.
+  task automatic change_setting(int p, bit [3:0] value);
+    bit [31:0] lane_mask;
+    port_old_active[p] = port_active[p];
+    port_old_width[p] = port_width[p];
+    port_old_reversed[p] = port_reversed[p];
+    lane_mask = port_lanes(p);
+    port_cfg[p] = value;
+    compute_ports();
+    lane_mask |= port_lanes(p);
+    port_marker_floor[p] = marker_id(lanes[2 * p].epoch, lowest_index(lane_mask));
+    port_fresh[p] = 1;
+    port_changing[p] = 1;
+    if (trace_ll)
+      $display("%0.1f ns: PORT_CFG[%0d] written with %0h", $realtime, p, value);
+    apb_write(REG_PORT_CFG + 12'(4 * p), 32'(value));
+    if (trace_ll)
+      $display("%0.1f ns: PORT_CFG[%0d] write done", $realtime, p);
+    core_cycles(30);
+    port_changing[p] = 0;
+  endtask
+
+  // The x8 port 4 streams between SKPs 64 blocks apart and is reversed, narrowed to x4 and widened again, each write
+  // in the middle between two SKPs, with the apb_clk phase moved by 0.33 ns against core_pll before each write.
+  task automatic test_setting_changes();
+    bit [3:0] cfg[16];
+    bit [3:0] settings[4] = '{4'hD, 4'h5, 4'h3, 4'h5};
+    LinkSchedule schedule;
+    int skew[32];
+    int first_data;
+    int errors;
+
+    go_idle();
+    clear_cfg(cfg);
+    cfg[4] = 4'h5;
+    configure(cfg);
+    reset_scoreboard();
+    schedule = new(64, 0);
+    schedule.training(3);
+    first_data = schedule.prefix.size();
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = int'(rng.below(96));
+    start_lanes(32'h0000_FF00, schedule, skew);
+    wait_rows(16'h0010, 20, 2000, "x8 port 4 before its setting changes");
+    read_errors(4, errors);
+
+    for (int write = 0; write < 24; write++) begin
+      bit [3:0] value;
+      string from_text;
+      string to_text;
+      string what;
+      value = settings[write % 4];
+      from_text = $sformatf("%0h", port_cfg[4]);
+      to_text = $sformatf("%0h", value);
+      what = $sformatf("PORT_CFG[4] written from %sh to %sh, apb_clk moved %0.2f ns against core_pll", from_text.toupper(),
+                       to_text.toupper(), 0.33 * (write + 1));
+      while ((lowest_index(32'h0000_FF00) - first_data) % 64 < 8 || (lowest_index(32'h0000_FF00) - first_data) % 64 > 20)
+        core_cycles(4);
+      @(posedge apb_clk);
+      apb_shift = 0.33;
+      step_note = what;
+      change_setting(4, value);
+      wait_more_rows(16'h0010, 10, 600, what);
+      if (port_fresh[4])
+        fail($sformatf("%s: port 4 did not acquire at the next SKP", what));
+    end
+    step_note = "";
+    check_marker_state(4, 2, ROUND_STREAM, errors, errors, "x8 port 4 after its setting changes");
+    go_idle();
   endtask
 
   // resets alone, together, at minimum length and across an APB transfer
@@ -1205,6 +1278,75 @@
     if (port_acquisitions[8] < acquisitions_before[8] + 1)
       fail("port 8 kept its lock through a SKP without end symbol");
     go_idle();
+    test_ordered_set_headers();
+  endtask
+
+  // Bad headers on ordered sets of one lane of the locked x4 port 0: a SKP, which leaves the scrambler as it was,
+  // the SDS of a training in the stream, and a TS1 among data blocks. The station cannot tell these blocks from
+  // data, and the scoreboard holds every enabled byte to the byte sent at its place in port order, through the
+  // restarts and acquisitions that follow. A training with a full EIEOS burst ends the link, after which the port
+  // delivers again.
+  task automatic test_ordered_set_headers();
+    bit [3:0] cfg[16];
+    LinkSchedule schedule;
+    int skew[32];
+    int skp_error;
+    int sds_error;
+    int ts1_error;
+    int last;
+
+    clear_cfg(cfg);
+    cfg[0] = 4'h3;
+    configure(cfg);
+    schedule = new(0, 0);
+    schedule.training(3);
+    schedule.add(BLOCK_DATA, 60);
+    skp_error = schedule.prefix.size();
+    schedule.add(BLOCK_SKP, 1);
+    schedule.add(BLOCK_DATA, 369);
+    schedule.add(BLOCK_SKP, 1);
+    schedule.add(BLOCK_DATA, 200);
+    schedule.add(BLOCK_EIEOS, EIEOS_BURST);
+    schedule.add(BLOCK_TS1, 8);
+    sds_error = schedule.prefix.size();
+    schedule.add(BLOCK_SDS, 1);
+    schedule.add(BLOCK_DATA, 60);
+    schedule.add(BLOCK_SKP, 1);
+    schedule.add(BLOCK_DATA, 60);
+    ts1_error = schedule.prefix.size();
+    schedule.add(BLOCK_TS1, 1);
+    schedule.add(BLOCK_DATA, 60);
+    schedule.add(BLOCK_SKP, 1);
+    schedule.add(BLOCK_DATA, 60);
+    schedule.add(BLOCK_SKP, 1);
+    schedule.add(BLOCK_DATA, 60);
+    schedule.add(BLOCK_EIEOS, EIEOS_BURST);
+    schedule.add(BLOCK_TS1, 4);
+    schedule.add(BLOCK_SDS, 1);
+    schedule.add(BLOCK_DATA, 60);
+    last = schedule.prefix.size();
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = int'(rng.below(96));
+    start_lanes(port_lanes(0), schedule, skew);
+    lanes[1].add_fault(skp_error, FAULT_HEADER);
+    lanes[3].add_fault(sds_error, FAULT_HEADER);
+    lanes[2].add_fault(ts1_error, FAULT_HEADER);
+    wait_more_rows(16'h0001, 40, 2000, "x4 port before a bad SKP header");
+
+    step_note = "a SKP with a bad header on lane 1";
+    while (lowest_index(port_lanes(0)) < sds_error)
+      core_cycles(16);
+    step_note = "a SDS with a bad header on lane 3";
+    while (lowest_index(port_lanes(0)) < ts1_error)
+      core_cycles(16);
+    step_note = "a TS1 with a bad header on lane 2";
+    while (lowest_index(port_lanes(0)) < last - 20)
+      core_cycles(16);
+    step_note = "";
+    wait_more_rows(16'h0001, 20, 1000, "x4 port after a training that follows bad ordered-set headers");
+    apb_check(REG_LANE_LOCK, 32'h0000_000F, 32'h0000_000F);
+    check_port_lock(16'h0001);
+    go_idle();
   endtask
 
   // skew at the limit and beyond, overrun, back-to-back markers, acquisition timer
@@ -1381,6 +1523,72 @@
                            $sformatf("late event behind a restart slot, lag %0d and %0d bits", lag, late));
         go_idle();
       end
+
+    // Overrun at its threshold, in two sweeps, the second with pclk0 half a core cycle later against core_pll
+    clear_cfg(cfg);
+    cfg[0] = 4'h1;
+    configure(cfg);
+    gap_one_in = 16;
+    gaps_shared = 1;
+    lane_pace[0] = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      string note;
+      note = "";
+      if (pass == 1) begin
+        pclk_shift[0] = 0.5;
+        note = ", pclk0 moved 0.5 ns";
+      end
+      for (int stall = 64; stall <= 72; stall++)
+        overrun_stall(stall, note);
+    end
+    step_note = "";
+    lane_pace[0] = -1;
+    lane_gaps = '0;
+    gaps_shared = 0;
+    go_idle();
+  endtask
+
+  // The transmitter runs 6% slower than pclk, so lane 0 of the x2 port 0, held back for stall pclk cycles, catches
+  // up afterwards, and lane 1 leads by about 32 words at the end of the stall. The port either reads on with the
+  // right words or restarts, counting one error, before it reads a word that was overwritten.
+  task automatic overrun_stall(int stall, string note);
+    LinkSchedule schedule;
+    int skew[32];
+    bit [31:0] value;
+    longint rows_after;
+    int errors;
+
+    schedule = new(0, 0);
+    schedule.training(3);
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = 0;
+    lane_gaps = '0;
+    start_lanes(port_lanes(0), schedule, skew);
+    lane_pace_base[0] = lanes[1].sent - lanes[0].sent;
+    wait_more_rows(16'h0001, 24, 2000, $sformatf("x2 port before a stall of %0d", stall));
+    lane_gaps[1:0] = 2'b11;
+    core_cycles(40);
+    read_errors(0, errors);
+
+    step_note = $sformatf("a stall of %0d pclk cycles on lane 0%s", stall, note);
+    @(posedge pclk[0]);
+    lane_stall[0] = 1;
+    repeat (stall)
+      @(posedge pclk[0]);
+    lane_stall[0] = 0;
+    core_cycles(150);
+    apb_read(REG_PORT_LOCK, value);
+    if (value[0]) begin
+      check_marker_state(0, 2, ROUND_STREAM, errors, errors, "x2 port still locked after a stall");
+      wait_more_rows(16'h0001, 40, 400, "x2 port after a stall");
+    end else begin
+      check_marker_state(0, 1, ROUND_STREAM, errors + 1, errors + 1, "x2 port restarted after a stall");
+      rows_after = port_rows[0];
+      core_cycles(100);
+      if (port_rows[0] != rows_after)
+        fail($sformatf("x2 port delivered %0d rows after its overrun restart", port_rows[0] - rows_after));
+    end
+    step_note = "";
   endtask
 
   task automatic wait_acquisitions(int p, int count, int timeout_cycles, string what);
@@ -1528,6 +1736,62 @@
           fail($sformatf("port %0d delivered %0d of %0d rows sent in %0d cycles", p, port_rows[p] - rows_start[p], sent_rows,
                          cycles));
       end
+    go_idle();
+    test_long_search();
+  endtask
+
+  // Every pclk 300 ppm fast. The lanes of the x16 port 8 search through data blocks for longer than their FIFOs
+  // last, then train with one EIEOS and 32 training sets in each of 11 rounds. Every lane locks within the 11 EIEOS
+  // and keeps its lock, and the port acquires once and counts no error.
+  task automatic test_long_search();
+    bit [3:0] cfg[16];
+    LinkSchedule schedule;
+    int skew[32];
+    int search_cycles;
+    int first_eieos;
+    int data_start;
+    int errors;
+    int acquisitions;
+
+    search_cycles = 40000;
+    void'($value$plusargs("search_cycles=%d", search_cycles));
+    for (int k = 0; k < 4; k++)
+      set_pclk(k, 0, 300.0);
+    clear_cfg(cfg);
+    cfg[8] = 4'h7;
+    configure(cfg);
+    unsync_all();
+    core_cycles(20);
+    read_errors(8, errors);
+    acquisitions = port_acquisitions[8];
+
+    schedule = new(100, 0);
+    schedule.add(BLOCK_DATA, search_cycles * 32 / 130 + 1);
+    first_eieos = schedule.prefix.size();
+    for (int round = 0; round < 11; round++) begin
+      schedule.add(BLOCK_EIEOS, 1);
+      schedule.add(round == 10 ? BLOCK_TS2 : BLOCK_TS1, 32);
+    end
+    schedule.add(BLOCK_SDS, 1);
+    data_start = schedule.prefix.size();
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = int'(rng.below(130));
+    start_lanes(32'hFFFF_0000, schedule, skew);
+
+    while (lowest_index(32'hFFFF_0000) < first_eieos + 10 * 33 + 3)
+      core_cycles(16);
+    core_cycles(20);
+    step_note = $sformatf("the eleventh EIEOS after a search of %0d cycles at +300 ppm", search_cycles);
+    apb_check(REG_LANE_LOCK, 32'hFFFF_0000, 32'hFFFF_0000);
+    while (lowest_index(32'hFFFF_0000) < data_start + 4 * 100)
+      core_cycles(16);
+    step_note = "data with four SKPs after the training at +300 ppm";
+    apb_check(REG_LANE_LOCK, 32'hFFFF_0000, 32'hFFFF_0000);
+    check_port_lock(16'h0100);
+    if (port_acquisitions[8] != acquisitions + 1)
+      fail($sformatf("port 8 acquired %0d times after the training, expected once", port_acquisitions[8] - acquisitions));
+    check_marker_state(8, 2, ROUND_STREAM, errors, errors, "x16 port 8 after a long search");
+    step_note = "";
     go_idle();
   endtask
 

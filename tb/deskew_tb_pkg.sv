@@ -6,6 +6,7 @@ package deskew_tb_pkg;
   localparam int BLOCK_SKP = 2;
   localparam int BLOCK_SDS = 3;
   localparam int BLOCK_TS1 = 4;
+  localparam int BLOCK_TS2 = 5;
 
   // per-lane faults injected at one block
   localparam int FAULT_NONE = 0;
@@ -28,8 +29,12 @@ package deskew_tb_pkg;
     bit          marker;
     bit [1:0]    code;
     longint      id;
+    longint      origin;
     bit [63:0]   data;
+    bit [63:0]   truth;
     bit          error;
+    bit          suspect;
+    int          slip;
     longint      end_bit;
     longint      block_end_bit;
   } lane_item_t;
@@ -185,8 +190,11 @@ package deskew_tb_pkg;
     bit          rx_locked;
     int          rx_key;
     bit [1:0]    rx_pending;
+    longint      rx_pending_origin;
     bit          rx_marker_ok;
     int          rx_error_run;
+    bit          rx_suspect;
+    int          rx_slip;
 
     int          faults[longint];
     longint      block_start[int];
@@ -216,6 +224,8 @@ package deskew_tb_pkg;
       rx_key = 0;
       rx_pending = 0;
       rx_error_run = 0;
+      rx_suspect = 0;
+      rx_slip = 0;
       for (int i = 0; i < CAPTURE_RING; i++)
         capture_time[i] = 0;
     endfunction
@@ -235,6 +245,7 @@ package deskew_tb_pkg;
       rx_locked = 0;
       rx_pending = 0;
       rx_error_run = 0;
+      rx_suspect = 0;
       active = 1;
     endfunction
 
@@ -272,25 +283,34 @@ package deskew_tb_pkg;
       appended = appended + length;
     endfunction
 
-    function void push_word(bit [63:0] data, bit error, longint end_bit, longint block_end);
+    function void push_word(bit [63:0] data, bit [63:0] truth, bit error, longint end_bit, longint block_end);
       lane_item_t item;
       item.marker = 0;
       item.code = 0;
       item.id = 0;
+      item.origin = 0;
       item.data = data;
+      item.truth = truth;
       item.error = error;
+      item.suspect = rx_suspect;
+      item.slip = rx_slip;
       item.end_bit = end_bit;
       item.block_end_bit = block_end;
       items.push_back(item);
     endfunction
 
-    function void push_marker(bit [1:0] code, longint id, longint block_end);
+    // id names the block after the marker, origin the marker's own block
+    function void push_marker(bit [1:0] code, longint id, longint origin, longint block_end);
       lane_item_t item;
       item.marker = 1;
       item.code = code;
       item.id = id;
+      item.origin = origin;
       item.data = 0;
+      item.truth = 0;
       item.error = 0;
+      item.suspect = rx_suspect;
+      item.slip = rx_slip;
       item.end_bit = block_end;
       item.block_end_bit = block_end;
       items.push_back(item);
@@ -308,6 +328,7 @@ package deskew_tb_pkg;
       int fault;
       bit [1:0] header;
       bit [191:0] payload;
+      bit [127:0] plain_sent;
       int symbols;
       longint start_bit;
       longint block_end;
@@ -378,11 +399,16 @@ package deskew_tb_pkg;
           for (int s = 1; s < 16; s++)
             payload[8*s +: 8] = 8'h55;
         end
+        BLOCK_TS2: begin
+          payload[127:0] = rng.wide();
+          payload[7:0] = 8'h2D;
+        end
         default: begin
           payload[127:0] = rng.wide();
           payload[7:0] = 8'h1E;
         end
       endcase
+      plain_sent = payload[127:0];
 
       if (fault == FAULT_HEADER)
         header = rng.below(2) == 0 ? 2'b00 : 2'b11;
@@ -412,6 +438,7 @@ package deskew_tb_pkg;
       if (!rx_locked && kind == BLOCK_EIEOS && header == 2'b01 && fault != FAULT_EIEOS_BROKEN) begin
         rx_locked = 1;
         rx_marker_ok = 0;
+        rx_suspect = 0;
       end
       if (rx_locked) begin
         if (header == 2'b10 || header == 2'b00 || header == 2'b11) begin
@@ -419,12 +446,19 @@ package deskew_tb_pkg;
           bit error;
           error = header != 2'b10;
           if (rx_pending != 0)
-            push_marker(rx_pending, marker_id(epoch, index), block_end);
+            push_marker(rx_pending, marker_id(epoch, index), rx_pending_origin, block_end);
           rx_pending = 0;
           plain = payload[127:0] ^ key_block(seed, rx_key);
           rx_key++;
-          push_word(plain[63:0], error, start_bit + 65, block_end);
-          push_word(plain[127:64], error, start_bit + 129, block_end);
+
+          // A bad header hides the block's kind. From here to the lane's next EIEOS its descrambler may be off, and
+          // an ordered set taken as data moves the lane's later words two places against the other lanes.
+          if (error)
+            rx_suspect = 1;
+          push_word(plain[63:0], plain_sent[63:0], error, start_bit + 65, block_end);
+          push_word(plain[127:64], plain_sent[127:64], error, start_bit + 129, block_end);
+          if (error && kind != BLOCK_DATA)
+            rx_slip += 2;
           rx_error_run = error ? rx_error_run + 1 : 0;
           rx_marker_ok = !error;
           if (rx_error_run >= 4)
@@ -437,6 +471,7 @@ package deskew_tb_pkg;
             8'h00: begin
               code = CODE_EIEOS;
               rx_key = 0;
+              rx_suspect = 0;
             end
             8'hAA: begin
               code = CODE_SKP;
@@ -454,6 +489,7 @@ package deskew_tb_pkg;
             rx_pending = 0;
           end else if (rx_pending == 0 && rx_marker_ok) begin
             rx_pending = code;
+            rx_pending_origin = marker_id(epoch, index);
           end
           rx_marker_ok = code == 0;
         end
