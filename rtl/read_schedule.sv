@@ -182,12 +182,14 @@ module read_schedule (
       assign serve[q] = port_active[P] & port_locked[P] & ~port_restart[P] & ready[q] & ~loading[q]
                         & ~port_at_limit[q] & ~overrun_level[P];
 
+      // a settings change restarts the port by itself and raises no overrun
+      assign overrun_now[P] = port_active[P] & port_locked[P] & ~port_restart[P] & port_overfull[q];
+
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
           assert (!(overrun_now[P] && !overrun_level[P] && !port_at_limit[q]));
         end
       end
-      assign overrun_now[P] = port_active[P] & port_locked[P] & port_overfull[q];
     end
 
     // segment s belongs to the one active port of the half that covers lanes 2s and 2s+1
