@@ -38,7 +38,7 @@ ci:
 
 # both levels to GDS, the sign-off command on each, then the project's own checks; every part runs, and the target
 # fails if any did
-signoff: octet-views top-final
+signoff: octet-views top-views
 	@failed=""; \
 	signoff run signoff/lane_octet.toml -j 6 --out build/signoff/lane_octet || failed="$$failed lane_octet"; \
 	signoff run signoff/deskew_station.toml -j 6 --out build/signoff/deskew_station || failed="$$failed deskew_station"; \

@@ -55,5 +55,26 @@ Hand-off views
 --------------
 
 ``make octet-views`` writes the partition's abstract LEF, its Liberty views (one file per corner, each written in a
-session of its own from an SDC without a driving cell on the clock ports) and its GDS into ``build/lane_octet``. The
-top's GDS, LEF, Liberty, netlist, SPEF and SDC follow from its final stage, which is not built yet.
+session of its own from an SDC without a driving cell on the clock ports) and its GDS into ``build/lane_octet``.
+
+``make top-views`` writes the top's views from its final database into ``build/deskew_station/handoff``:
+
+===================================== ====================================================================
+File                                  Contents
+===================================== ====================================================================
+``deskew_station.gds``                the layout, with the partitions as cells of their own and the RAMs
+                                      as empty cells, since the kit's register files have no layout
+``deskew_station.lef``                the abstract
+``deskew_station.v``                  the netlist, with the partitions and RAMs as instances
+``deskew_station.spef``               the parasitics of the top's own wires, at the kit's one extraction
+                                      corner
+``deskew_station_slow.lib``, ...      the timing model in f32 at SS, TT and FF (``slow``, ``typical``,
+                                      ``fast``), one corner a session, with the built clock tree and
+                                      extracted wires
+``deskew_station_f32.sdc``, ...       the constraints of each mode (``f32``, ``f16``, ``scan_shift``) as
+                                      the timer resolved them, in ps, with every port delay as a number
+                                      against a reference pin of its clock, so that the file needs no
+                                      procedure of the sign-off command
+===================================== ====================================================================
+
+The views of a layout that has not been signed off carry its timing as it stands.

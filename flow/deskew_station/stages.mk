@@ -58,7 +58,7 @@ top-place: top-floorplan
 	  "$(TOP_BUILD)/4_place.odb flow/deskew_station/congestion.tcl $(TOP_COMMON)" \
 	  $(TOP_OPENROAD) flow/deskew_station/congestion.tcl
 
-.PHONY: top-cts top-route top-final top-eco top-spot top-fix
+.PHONY: top-cts top-route top-final top-eco top-spot top-fix top-views
 
 top-cts: top-place
 	@$(TOP_STAGE) 5_cts $(TOP_BUILD)/logs/5_cts.log \
@@ -213,3 +213,26 @@ top-final: top-fix
 	  "doc/figures/deskew_station_routed.png" \
 	  "$(TOP_BUILD)/6_final.gds flow/deskew_station/picture_routed.py" \
 	  klayout -zz -r flow/deskew_station/picture_routed.py
+
+# hand-off views from the final database: abstract, netlist, parasitics, a timing model a corner and the
+# constraints of each mode as the timer resolved them
+TOP_HANDOFF_INPUTS = $(TOP_BUILD)/6_final.odb flow/deskew_station/handoff.tcl $(TOP_VIEWS)
+
+top-views: top-final
+	@$(TOP_STAGE) 7_abstract $(TOP_BUILD)/logs/7_abstract.log "$(TOP_BUILD)/handoff/deskew_station.lef" \
+	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=abstract $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
+	@$(TOP_STAGE) 7_netlist $(TOP_BUILD)/logs/7_netlist.log "$(TOP_BUILD)/handoff/deskew_station.v" \
+	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=netlist $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
+	@$(TOP_STAGE) 7_parasitics $(TOP_BUILD)/logs/7_parasitics.log "$(TOP_BUILD)/handoff/deskew_station.spef" \
+	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=parasitics $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
+	@for view in SS:slow TT:typical FF:fast; do \
+	  $(TOP_STAGE) 7_model_$${view%:*} $(TOP_BUILD)/logs/7_model_$${view%:*}.log \
+	    "$(TOP_BUILD)/handoff/deskew_station_$${view#*:}.lib" "$(TOP_HANDOFF_INPUTS)" \
+	    env TOP_HANDOFF=model TOP_CORNER=$${view%:*} $(TOP_OPENROAD) flow/deskew_station/handoff.tcl || exit 1; \
+	done
+	@for mode in f32 f16 scan_shift; do \
+	  $(TOP_STAGE) 7_constraints_$$mode $(TOP_BUILD)/logs/7_constraints_$$mode.log \
+	    "$(TOP_BUILD)/handoff/deskew_station_$$mode.sdc" "$(TOP_HANDOFF_INPUTS)" \
+	    env TOP_HANDOFF=constraints TOP_MODE=$$mode TOP_CORNER=SS $(TOP_OPENROAD) flow/deskew_station/handoff.tcl || exit 1; \
+	done
+	@cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/handoff/deskew_station.gds
