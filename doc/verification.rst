@@ -33,8 +33,11 @@ Run             Stimulus                                                        
 ``bifurcation`` one EIEOS every 16 blocks, heads moved by 9 bits in each of 8    every lane locked by the fifth EIEOS
                 passes
 ``f16``         1,200 EIEOS at 16 GT/s, each with one bit of its head flipped    no lane locks
-``bifurcation`` three errored blocks in a row on each lane of every              no lane loses lock, no port restarts
-                configuration
+``bifurcation`` one errored block on each lane of every configuration in turn,   the lane loses lock, the port
+                each followed by EIEOS and TS1 training on the port's lanes      restarts with one error counted and
+                                                                                 acquires again, and every byte
+                                                                                 delivered has the enable of its
+                                                                                 block
 ``idle``        six trainings with one word in four withheld on every lane at    no framing error counted, every
                 once                                                             port deskewed
 =============== ================================================================ ===================================

@@ -179,6 +179,40 @@
     port_synced[port] = 0;
   endtask
 
+  // A link in recovery after a framing error: from block index on, every given lane sends an EIEOS burst and
+  // three TS1 in place of its schedule.
+  function automatic void recovery_at(bit [31:0] lane_mask, int index);
+    for (int lane = 0; lane < 32; lane++)
+      if (lane_mask[lane]) begin
+        for (int i = 0; i < EIEOS_BURST; i++)
+          lanes[lane].add_fault(index + i, FAULT_AS_EIEOS);
+        for (int i = 0; i < 3; i++)
+          lanes[lane].add_fault(index + EIEOS_BURST + i, FAULT_AS_TS1);
+      end
+  endfunction
+
+  // until the lane has sent the block and the header after it, and the station has had time to react
+  task automatic wait_block_sent(int lane, int index);
+    while (!lanes[lane].block_start.exists(index + 1) || lanes[lane].sent < lanes[lane].block_start[index + 1] + 2)
+      core_cycles(1);
+    core_cycles(40);
+  endtask
+
+  // bytes delivered with their enable low, by port and logical lane
+  longint low_enable_bytes[16][16];
+
+  always @(negedge core_pll_clk)
+    if (monitor_on && core_rst_n && !(rate_f16 && !ll_phase))
+      for (int s = 0; s < 8; s++)
+        if (ll_seg_valid[s] === 1'b1) begin
+          int q;
+          q = int'(ll_seg_port[4*s +: 4]);
+          if (port_active[q] && s >= q % 8)
+            for (int j = 0; j < 16; j++)
+              if (ll_byte_en[16*s + j] === 1'b0)
+                low_enable_bytes[q][(16 * (s - q % 8) + j) % port_width[q]]++;
+        end
+
   task automatic read_errors(int entry, output int errors);
     int state;
     int kind;
@@ -367,6 +401,9 @@
 
   // widths, reversal, overlaps and invalid settings
   task automatic run_config(bit [3:0] cfg[16], bit [15:0] expected_active, string what);
+    int errors[16];
+    int lanes_shown;
+
     configure(cfg);
     if (active_mask() != expected_active)
       fail($sformatf("%s: bench computed active ports %04h, expected %04h", what, active_mask(), expected_active));
@@ -374,30 +411,60 @@
     reset_scoreboard();
     start_ports(expected_active, 16, 0, 128);
     wait_rows(expected_active, 40, 1500, what);
-
-    // Three errored blocks in a row on each lane in turn, so that the byte enables show every lane's place in its
-    // port, and no lane reaches the four that lose its lock. None comes right before a marker, which the lane would
-    // then not report.
-    for (int p = 0; p < 16; p++)
-      if (expected_active[p]) begin
-        int spot;
-        spot = lowest_index(port_lanes(p)) + 4;
-        for (int l = 0; l < port_width[p]; l++) begin
-          spot = data_spot(lanes[2 * p].schedule, spot, 4);
-          for (int i = 0; i < 3; i++)
-            lanes[physical_lane(p, l)].add_fault(spot + i, FAULT_HEADER);
-          spot += 3;
-        end
-      end
-    wait_more_rows(expected_active, 130, 1500, what);
-    check_port_lock(expected_active);
-    apb_check(REG_LANE_LOCK, active_lanes());
-    expect_acquisitions(expected_active, 1, what);
-
-    // context reads keep their wait states while every port's markers keep the engine busy
     for (int p = 0; p < 16; p++)
       if (expected_active[p])
-        check_marker_state(p, 2, ROUND_STREAM, 0, 255, what);
+        read_errors(p, errors[p]);
+    lanes_shown = 0;
+
+    // One errored block on each lane in turn, so that the byte enables show every lane's place in its port. The
+    // lane loses lock at the next header and its port restarts, so the link trains as in recovery: the lane locks
+    // again on the EIEOS burst and the port acquires at the next SKP.
+    for (int round = 0; round < 16; round++) begin
+      bit [15:0] ports;
+      int acquisitions_before[16];
+      longint low_before[16];
+      ports = '0;
+      for (int p = 0; p < 16; p++)
+        if (expected_active[p] && port_width[p] > round)
+          ports[p] = 1;
+      if (ports == 0)
+        break;
+      for (int p = 0; p < 16; p++)
+        if (ports[p]) begin
+          int spot;
+          spot = data_spot(lanes[2 * p].schedule, lowest_index(port_lanes(p)) + 4, 3);
+          lanes[physical_lane(p, round)].add_fault(spot, FAULT_HEADER);
+          recovery_at(port_lanes(p), spot + 3);
+          acquisitions_before[p] = port_acquisitions[p];
+          low_before[p] = low_enable_bytes[p][round];
+        end
+      for (int p = 0; p < 16; p++)
+        if (ports[p])
+          wait_acquisitions(p, acquisitions_before[p] + 1, 1500,
+                            $sformatf("%s, errored block on logical lane %0d", what, round));
+      for (int p = 0; p < 16; p++)
+        if (ports[p] && low_enable_bytes[p][round] != low_before[p])
+          lanes_shown++;
+    end
+
+    // The port reads no further word once the engine sees the loss of lock, so whether the errored block's words
+    // are read before that depends on the skew. Every byte that is delivered is checked, enable included.
+    $display("%s: errored bytes delivered with their enable low on %0d of %0d lanes", what, lanes_shown,
+             $countones(active_lanes()));
+    if (lanes_shown == 0)
+      fail($sformatf("%s: no errored byte reached ll_", what));
+    check_port_lock(expected_active);
+    apb_check(REG_LANE_LOCK, active_lanes());
+
+    // each errored block counts one error, and context reads keep their wait states while markers keep the engine
+    // busy
+    for (int p = 0; p < 16; p++)
+      if (expected_active[p]) begin
+        if (port_acquisitions[p] != 1 + port_width[p])
+          fail($sformatf("%s: port %0d acquired %0d times, expected once and again after each of its %0d errored blocks",
+                         what, p, port_acquisitions[p], port_width[p]));
+        check_marker_state(p, 2, ROUND_STREAM, errors[p] + port_width[p], errors[p] + port_width[p], what);
+      end
     go_idle();
   endtask
 
@@ -1201,10 +1268,12 @@
     bit [3:0] cfg[16];
     LinkSchedule schedule;
     int skew[32];
-    longint rows_before[16];
     int acquisitions_before[16];
+    longint low_before[16];
+    int errors_before[16];
     int first_skp;
     int spot;
+    int burst;
     int errors;
 
     clear_cfg(cfg);
@@ -1213,8 +1282,10 @@
     cfg[8] = 4'h5;
     configure(cfg);
 
-    // a framing error hides one lane's first SKP while the port acquires: the port restarts, counts one error
-    // and acquires at the second SKP
+    // A framing error hides one lane's first SKP while the port acquires. The port restarts for the framing error
+    // and for the loss of lock at the next header, which count as one error if they meet before the port's slot.
+    // The link trains as in recovery 16 blocks later, when the round of the other lanes' SKP has expired, and the
+    // port acquires at the SKP after the training.
     read_errors(0, errors);
     schedule = new(24, 0);
     schedule.training(3);
@@ -1223,60 +1294,97 @@
       skew[lane] = int'(rng.below(200));
     start_lanes(port_lanes(0), schedule, skew);
     lanes[2].add_fault(first_skp, FAULT_HEADER);
+    recovery_at(port_lanes(0), first_skp + 16);
     enable_after_training(0, cfg, EIEOS_BURST + 4);
     wait_rows(16'h0001, 30, 3000, "SKP acquisition with a lost SKP");
-    if (port_last_id[0] != marker_id(lanes[0].epoch, first_skp + 25))
-      fail($sformatf("port 0 acquired at marker %0h, expected the second SKP (%0h)", port_last_id[0],
-                     marker_id(lanes[0].epoch, first_skp + 25)));
-    check_marker_state(0, 2, ROUND_STREAM, errors + 1, errors + 1, "SKP acquisition with a lost SKP");
+    if (port_last_id[0] != marker_id(lanes[0].epoch, first_skp + 49))
+      fail($sformatf("port 0 acquired at marker %0h, expected the SKP after the recovery (%0h)", port_last_id[0],
+                     marker_id(lanes[0].epoch, first_skp + 49)));
+    expect_acquisitions(16'h0001, 1, "SKP acquisition with a lost SKP");
+    check_marker_state(0, 2, ROUND_STREAM, errors + 1, errors + 2, "SKP acquisition with a lost SKP");
 
-    // errored blocks on locked ports, byte enables checked under skew
+    // Errored blocks on locked ports, with the byte enables checked under skew: lanes 16 and 22 of one block of
+    // the x8 port, lane 9 of the reversed x4 port and lanes 0 and 3 of the other x4 port. Each errored lane loses
+    // lock at the next header and restarts its port, which acquires again after the recovery. Two lanes of a
+    // block can cost up to three restarts: one lane's loss of lock can come before the other lane's errored block,
+    // whose framing error then falls on a port that is not locked.
     start_ports(16'h0110, 24, 0, 200);
     wait_rows(16'h0110, 10, 2000, "ports 4 and 8 streaming");
-    for (int p = 0; p < 16; p++)
+    for (int p = 0; p < 16; p++) begin
       acquisitions_before[p] = port_acquisitions[p];
-    read_errors(8, errors);
-    spot = data_spot(lanes[16].schedule, lowest_index(port_lanes(8)) + 4, 6);
+      if (p % 4 == 0 && p <= 8)
+        read_errors(p, errors_before[p]);
+    end
+    low_before[0] = low_enable_bytes[0][0] + low_enable_bytes[0][3];
+    low_before[4] = low_enable_bytes[4][2];
+    low_before[8] = low_enable_bytes[8][0] + low_enable_bytes[8][6];
+    spot = data_spot(lanes[16].schedule, lowest_index(port_lanes(8)) + 4, 3);
     lanes[16].add_fault(spot, FAULT_HEADER);
-    lanes[21].add_fault(spot + 1, FAULT_HEADER);
-    lanes[22].add_fault(spot + 1, FAULT_HEADER);
-    for (int i = 0; i < 3; i++)
-      lanes[19].add_fault(spot + 3 + i, FAULT_HEADER);
+    lanes[22].add_fault(spot, FAULT_HEADER);
+    recovery_at(port_lanes(8), spot + 3);
     spot = data_spot(lanes[8].schedule, lowest_index(port_lanes(4)) + 4, 3);
     lanes[9].add_fault(spot, FAULT_HEADER);
-    lanes[10].add_fault(spot + 2, FAULT_HEADER);
-    spot = data_spot(lanes[0].schedule, lowest_index(port_lanes(0)) + 4, 1);
+    recovery_at(port_lanes(4), spot + 3);
+    spot = data_spot(lanes[0].schedule, lowest_index(port_lanes(0)) + 4, 3);
     lanes[3].add_fault(spot, FAULT_HEADER);
     lanes[0].add_fault(spot, FAULT_HEADER);
-    for (int p = 0; p < 16; p++)
-      rows_before[p] = port_rows[p];
-    wait_rows(16'h0111, rows_before[8] + 60, 2000, "errored blocks");
-    expect_same_acquisitions(16'h0111, acquisitions_before, "errored blocks on locked ports");
-    check_marker_state(8, 2, ROUND_STREAM, errors, errors, "errored blocks on a locked port");
+    recovery_at(port_lanes(0), spot + 3);
+    for (int p = 0; p <= 8; p += 4)
+      wait_acquisitions(p, acquisitions_before[p] + 1, 2000, $sformatf("port %0d after errored blocks", p));
+    wait_more_rows(16'h0111, 20, 1000, "errored blocks");
+    check_marker_state(0, 2, ROUND_STREAM, errors_before[0] + 1, errors_before[0] + 3, "two errored lanes of port 0");
+    check_marker_state(4, 2, ROUND_STREAM, errors_before[4] + 1, errors_before[4] + 1, "one errored lane of port 4");
+    check_marker_state(8, 2, ROUND_STREAM, errors_before[8] + 1, errors_before[8] + 3, "two errored lanes of port 8");
 
-    // four errored blocks in a row and a SKP without end symbol: the lane loses lock, the port restarts
+    // whether an errored block's words are read before the port stops depends on the skew, as in run_config
+    low_before[0] = low_enable_bytes[0][0] + low_enable_bytes[0][3] - low_before[0];
+    low_before[4] = low_enable_bytes[4][2] - low_before[4];
+    low_before[8] = low_enable_bytes[8][0] + low_enable_bytes[8][6] - low_before[8];
+    $display("errored blocks: errored bytes delivered with their enable low: %0d on port 0, %0d on port 4, %0d on port 8",
+             low_before[0], low_before[4], low_before[8]);
+    if (low_before[0] + low_before[4] + low_before[8] == 0)
+      fail("errored blocks: no errored byte reached ll_");
+
+    // One errored block, then a SKP without end symbol: each time the lane loses lock and the port delivers
+    // nothing until it acquires again after the link's next EIEOS burst, with one error counted. The last SKP
+    // before each burst comes 15 blocks ahead of it, so that its round has expired when the other lanes report
+    // the burst's first EIEOS, which would otherwise count as a marker of another type.
     go_idle();
-    schedule = new(20, 60);
+    schedule = new(16, 64);
     schedule.training(3);
     for (int lane = 0; lane < 32; lane++)
       skew[lane] = int'(rng.below(150));
     start_lanes(port_lanes(8), schedule, skew);
     wait_rows(16'h0100, port_rows[8] + 20, 2000, "port 8 before a lost lock");
-    acquisitions_before[8] = port_acquisitions[8];
-    spot = data_spot(schedule, lowest_index(port_lanes(8)) + 4, 4);
-    for (int i = 0; i < 4; i++)
-      lanes[17].add_fault(spot + i, FAULT_HEADER);
-    wait_rows(16'h0100, port_rows[8] + 200, 3000, "port 8 after four errored blocks");
-    if (port_acquisitions[8] < acquisitions_before[8] + 1)
-      fail("port 8 kept its lock through a lane's lost block lock");
-    acquisitions_before[8] = port_acquisitions[8];
+    read_errors(8, errors);
+
+    // the errored block follows a burst, so that the lane stays unlocked until the next one
+    spot = lowest_index(port_lanes(8)) + 4;
+    while (schedule.kind_at(spot) != BLOCK_EIEOS)
+      spot++;
+    while (schedule.kind_at(spot) == BLOCK_EIEOS)
+      spot++;
+    spot = data_spot(schedule, spot, 2);
+    lanes[17].add_fault(spot, FAULT_HEADER);
+    burst = spot;
+    while (schedule.kind_at(burst) != BLOCK_EIEOS)
+      burst++;
+    while (schedule.kind_at(burst) == BLOCK_EIEOS)
+      burst++;
+    wait_block_sent(17, spot);
+    apb_check(REG_LANE_LOCK, 32'h00FF_0000 & ~(32'd1 << 17));
+    expect_quiet_until_acquired(8, 3000, "port 8 after an errored block");
+    expect_acquired_after(8, marker_id(lanes[16].epoch, burst), "port 8 after an errored block");
+    wait_more_rows(16'h0100, 20, 400, "port 8 after an errored block");
+    check_marker_state(8, 2, ROUND_STREAM, errors + 1, errors + 1, "port 8 after an errored block");
     spot = lowest_index(port_lanes(8)) + 4;
     while (schedule.kind_at(spot) != BLOCK_SKP)
       spot++;
     lanes[20].add_fault(spot, FAULT_SKP_NO_END);
-    wait_rows(16'h0100, port_rows[8] + 200, 3000, "port 8 after a SKP without end symbol");
-    if (port_acquisitions[8] < acquisitions_before[8] + 1)
-      fail("port 8 kept its lock through a SKP without end symbol");
+    wait_block_sent(20, spot);
+    expect_quiet_until_acquired(8, 3000, "port 8 after a SKP without end symbol");
+    wait_more_rows(16'h0100, 20, 400, "port 8 after a SKP without end symbol");
+    check_marker_state(8, 2, ROUND_STREAM, errors + 2, errors + 2, "port 8 after a SKP without end symbol");
     go_idle();
     test_ordered_set_headers();
   endtask
@@ -1927,20 +2035,19 @@
     clear_cfg(cfg);
   endtask
 
-  // Three data blocks in every four of these x2 ports have a framing error, and their second lane trails by 60
-  // cycles, so they never acquire and keep the engine busy with restart requests.
+  // Only the first lane of each of these x2 ports trains, and it sends a SKP after every data block. The ports
+  // never acquire, and each SKP is a first report, or a second one that restarts the port, so that the engine is
+  // kept busy.
   task automatic start_busy(bit [15:0] ports);
     LinkSchedule schedule;
     int skew[32];
     for (int lane = 0; lane < 32; lane++)
-      skew[lane] = (lane % 2) * 60 * 32;
+      skew[lane] = 0;
     for (int p = 1; p < 16; p++)
       if (ports[p]) begin
-        schedule = new(0, 0);
+        schedule = new(2, 0);
         schedule.training(3);
-        start_lanes(port_lanes(p), schedule, skew);
-        lanes[2 * p].error_pattern = 1;
-        lanes[2 * p + 1].error_pattern = 1;
+        start_lanes(32'd1 << (2 * p), schedule, skew);
       end
   endtask
 
@@ -2069,8 +2176,11 @@
     check_marker_state(0, 2, ROUND_STREAM | ROUND_EIEOS, errors + 1, errors + 1, "locked port after a lock loss");
   endtask
 
-  // The first SKP of a run of three has a framing error on lane 0, which leads lane 1 by one block. Lane 0
-  // reports no marker behind the errored block, so the port locks on the next run, with one error counted.
+  // The first SKP of a run of three has a framing error on lane 0, which leads lane 1 by one block. Lane 0 loses
+  // lock at the header of the second SKP, so it reports no marker of the run and the port must not lock on it.
+  // The link trains as in recovery once lane 1's report has expired, and the port locks at the next SKP. The
+  // framing error on the acquiring port and the loss of lock count as one error if they meet before the port's
+  // slot, else as two.
   task automatic protocol_first_marker_error();
     bit [3:0] cfg[16];
     LinkSchedule schedule;
@@ -2094,6 +2204,7 @@
       skew[lane] = lane == 1 ? 130 : 0;
     start_lanes(port_lanes(0), schedule, skew);
     lanes[0].add_fault(run, FAULT_HEADER);
+    recovery_at(port_lanes(0), run + 17);
     cfg[0] = 4'h1;
     enable_after_training(0, cfg, training);
     wait_rows(16'h0001, 20, 3000, "framing error on the first marker of a run");
@@ -2101,11 +2212,11 @@
     if (port_last_id[0] != marker_id(lanes[0].epoch, next + 1))
       fail($sformatf("framing error on the first marker of a run: port 0 acquired at %0h, expected %0h", port_last_id[0],
                      marker_id(lanes[0].epoch, next + 1)));
-    check_marker_state(0, 2, ROUND_STREAM, 1, 1, "framing error on the first marker of a run");
+    check_marker_state(0, 2, ROUND_STREAM, 1, 2, "framing error on the first marker of a run");
   endtask
 
-  // Lane 1 trails by 16 cycles. Lane 0 loses the first of two EIEOS 33 blocks apart, and lane 1's report of it
-  // must expire before lane 0 reports the second.
+  // Lane 1 trails by 16 cycles. Lane 0 sends a TS1 for the first of two EIEOS 33 blocks apart, and lane 1's
+  // report of it must expire, without an error, before lane 0 reports the second.
   task automatic protocol_close_runs();
     bit [3:0] cfg[16];
     LinkSchedule schedule;
@@ -2128,13 +2239,13 @@
     for (int lane = 0; lane < 32; lane++)
       skew[lane] = lane == 1 ? 16 * 32 : 0;
     start_lanes(port_lanes(0), schedule, skew);
-    lanes[0].add_fault(first, FAULT_HEADER);
+    lanes[0].add_fault(first, FAULT_AS_TS1);
     cfg[0] = 4'h1;
     enable_after_training(0, cfg, training);
     wait_rows(16'h0001, 20, 3000, "EIEOS runs 33 blocks apart");
     expect_acquisitions(16'h0001, 1, "EIEOS runs 33 blocks apart");
     expect_acquired_after(0, marker_id(lanes[0].epoch, second + 1), "EIEOS runs 33 blocks apart");
-    check_marker_state(0, 2, ROUND_STREAM, 1, 1, "EIEOS runs 33 blocks apart");
+    check_marker_state(0, 2, ROUND_STREAM, 0, 0, "EIEOS runs 33 blocks apart");
   endtask
 
   // 16 cycles of skew lock at the first SKP while every other port keeps the engine busy, and skew beyond the

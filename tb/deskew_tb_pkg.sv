@@ -177,7 +177,6 @@ package deskew_tb_pkg;
     int          tx_key;
     int          gap_per_256;
     int          skp_offset;
-    bit          error_pattern;
 
     bit [383:0]  bits;
     bit [383:0]  payload_mask;
@@ -212,7 +211,6 @@ package deskew_tb_pkg;
       tx_key = 0;
       gap_per_256 = 0;
       skp_offset = 0;
-      error_pattern = 0;
       bits = '0;
       payload_mask = '0;
       count = 0;
@@ -240,7 +238,6 @@ package deskew_tb_pkg;
       tx_key = 0;
       skp_offset = 0;
       garbage_left = skew_bits;
-      error_pattern = 0;
       block_start.delete();
       rx_locked = 0;
       rx_pending = 0;
@@ -347,9 +344,6 @@ package deskew_tb_pkg;
       if (fault == FAULT_AS_SKP)
         kind = BLOCK_SKP;
 
-      // three data blocks in every four carry a framing error, which never reaches the lock-loss limit
-      if (error_pattern && fault == FAULT_NONE && kind == BLOCK_DATA && index % 4 != 3)
-        fault = FAULT_HEADER;
       header = (kind == BLOCK_DATA) ? 2'b10 : 2'b01;
       payload = '0;
       symbols = 16;
@@ -433,9 +427,13 @@ package deskew_tb_pkg;
         mask[129:2] = '1;
       push_bits(value, mask, length);
 
-      // receiver as the station should see it: a marker counts only behind a clean block that is no marker, so
-      // the EIEOS that locks the lane does not
-      if (!rx_locked && kind == BLOCK_EIEOS && header == 2'b01 && fault != FAULT_EIEOS_BROKEN) begin
+      // Receiver as the station should see it: a marker counts only behind a block that is no marker, so the
+      // EIEOS that locks the lane does not. The header after an errored block ends the lock, so that block is
+      // neither sent nor searched.
+      if (rx_locked && rx_error_run > 0) begin
+        rx_locked = 0;
+        rx_pending = 0;
+      end else if (!rx_locked && kind == BLOCK_EIEOS && header == 2'b01 && fault != FAULT_EIEOS_BROKEN) begin
         rx_locked = 1;
         rx_marker_ok = 0;
         rx_suspect = 0;
@@ -460,9 +458,7 @@ package deskew_tb_pkg;
           if (error && kind != BLOCK_DATA)
             rx_slip += 2;
           rx_error_run = error ? rx_error_run + 1 : 0;
-          rx_marker_ok = !error;
-          if (rx_error_run >= 4)
-            rx_locked = 0;
+          rx_marker_ok = 1;
         end else begin
           bit [1:0] code;
           rx_error_run = 0;
