@@ -361,20 +361,16 @@ module deskew_station_tb;
     return -1;
   endfunction
 
-  // A byte with its enable low may carry anything when it comes from an errored block, or from a row in which some
-  // lane has had a framing error since its last EIEOS. Every other byte must be enabled.
-  function automatic bit lane_word_matches(int lane, int position, bit [63:0] data, bit [7:0] enable, bit lenient);
+  // A byte from an errored block must leave with its enable low and may carry anything. Every other byte must be
+  // enabled.
+  function automatic bit lane_word_matches(int lane, int position, bit [63:0] data, bit [7:0] enable);
     lane_item_t item;
     if (position < 0)
       return 0;
     item = lanes[lane].items[position];
     for (int b = 0; b < 8; b++)
-      if (enable[b]) begin
-        if (item.error || data[8*b +: 8] != item.data[8*b +: 8])
-          return 0;
-      end else if (!item.error && !lenient) begin
+      if (enable[b] == item.error || (enable[b] && data[8*b +: 8] != item.data[8*b +: 8]))
         return 0;
-      end
     return 1;
   endfunction
 
@@ -396,16 +392,8 @@ module deskew_station_tb;
   endfunction
 
   function automatic bit row_matches(int phys[16], int width, int positions[16], bit [63:0] data[16], bit [7:0] enable[16]);
-    bit lenient;
-    lenient = 0;
-    for (int l = 0; l < width; l++) begin
-      if (positions[l] < 0)
-        return 0;
-      if (lanes[phys[l]].items[positions[l]].suspect || lanes[phys[l]].items[positions[l]].error)
-        lenient = 1;
-    end
     for (int l = 0; l < width; l++)
-      if (!lane_word_matches(phys[l], positions[l], data[l], enable[l], lenient))
+      if (!lane_word_matches(phys[l], positions[l], data[l], enable[l]))
         return 0;
     return 1;
   endfunction

@@ -448,11 +448,10 @@
     end
 
     // The port reads no further word once the engine sees the loss of lock, so whether the errored block's words
-    // are read before that depends on the skew. Every byte that is delivered is checked, enable included.
+    // are read before that depends on the skew, and no count of them is required. Every byte that is delivered is
+    // checked, enable included.
     $display("%s: errored bytes delivered with their enable low on %0d of %0d lanes", what, lanes_shown,
              $countones(active_lanes()));
-    if (lanes_shown == 0)
-      fail($sformatf("%s: no errored byte reached ll_", what));
     check_port_lock(expected_active);
     apb_check(REG_LANE_LOCK, active_lanes());
 
@@ -1342,8 +1341,6 @@
     low_before[8] = low_enable_bytes[8][0] + low_enable_bytes[8][6] - low_before[8];
     $display("errored blocks: errored bytes delivered with their enable low: %0d on port 0, %0d on port 4, %0d on port 8",
              low_before[0], low_before[4], low_before[8]);
-    if (low_before[0] + low_before[4] + low_before[8] == 0)
-      fail("errored blocks: no errored byte reached ll_");
 
     // One errored block, then a SKP without end symbol: each time the lane loses lock and the port delivers
     // nothing until it acquires again after the link's next EIEOS burst, with one error counted. The last SKP
@@ -1389,72 +1386,81 @@
     test_ordered_set_headers();
   endtask
 
-  // Bad headers on ordered sets of one lane of the locked x4 port 0: a SKP, which leaves the scrambler as it was,
-  // the SDS of a training in the stream, and a TS1 among data blocks. The station cannot tell these blocks from
-  // data, and the scoreboard holds every enabled byte to the byte sent at its place in port order, through the
-  // restarts and acquisitions that follow. A training with a full EIEOS burst ends the link, after which the port
-  // delivers again.
+  // Bad headers on ordered sets of one lane of the locked x4 port 0, each in a link of its own: a SKP among data
+  // blocks, the SDS of a training in the stream, and a TS1 among data blocks. The station takes each as an errored
+  // data block two words ahead of the other lanes, and the lane loses lock at the next header. The errored lane has
+  // the most skew, so that the port can read errored words before it restarts; the scoreboard accepts them only
+  // with their enables low. The link then trains as in recovery, 48 blocks later, so that the lane
+  // cannot lock again on the burst before LANE_LOCK is read and every round of the locked lanes has expired. The
+  // port delivers nothing until it acquires at the SDS of that training, counts one error, and every enabled byte
+  // after that is the byte sent at its place in port order.
   task automatic test_ordered_set_headers();
     bit [3:0] cfg[16];
     LinkSchedule schedule;
     int skew[32];
-    int skp_error;
-    int sds_error;
-    int ts1_error;
-    int last;
+    int faulty[3] = '{1, 3, 2};
+    string names[3] = '{"a SKP", "the SDS of a training in the stream", "a TS1 among data blocks"};
+    int fault;
+    int acquire;
+    int errors;
+    int acquisitions;
+    longint low_before;
 
     clear_cfg(cfg);
     cfg[0] = 4'h3;
     configure(cfg);
-    schedule = new(0, 0);
-    schedule.training(3);
-    schedule.add(BLOCK_DATA, 60);
-    skp_error = schedule.prefix.size();
-    schedule.add(BLOCK_SKP, 1);
-    schedule.add(BLOCK_DATA, 369);
-    schedule.add(BLOCK_SKP, 1);
-    schedule.add(BLOCK_DATA, 200);
-    schedule.add(BLOCK_EIEOS, EIEOS_BURST);
-    schedule.add(BLOCK_TS1, 8);
-    sds_error = schedule.prefix.size();
-    schedule.add(BLOCK_SDS, 1);
-    schedule.add(BLOCK_DATA, 60);
-    schedule.add(BLOCK_SKP, 1);
-    schedule.add(BLOCK_DATA, 60);
-    ts1_error = schedule.prefix.size();
-    schedule.add(BLOCK_TS1, 1);
-    schedule.add(BLOCK_DATA, 60);
-    schedule.add(BLOCK_SKP, 1);
-    schedule.add(BLOCK_DATA, 60);
-    schedule.add(BLOCK_SKP, 1);
-    schedule.add(BLOCK_DATA, 60);
-    schedule.add(BLOCK_EIEOS, EIEOS_BURST);
-    schedule.add(BLOCK_TS1, 4);
-    schedule.add(BLOCK_SDS, 1);
-    schedule.add(BLOCK_DATA, 60);
-    last = schedule.prefix.size();
-    for (int lane = 0; lane < 32; lane++)
-      skew[lane] = int'(rng.below(96));
-    start_lanes(port_lanes(0), schedule, skew);
-    lanes[1].add_fault(skp_error, FAULT_HEADER);
-    lanes[3].add_fault(sds_error, FAULT_HEADER);
-    lanes[2].add_fault(ts1_error, FAULT_HEADER);
-    wait_more_rows(16'h0001, 40, 2000, "x4 port before a bad SKP header");
+    for (int round = 0; round < 3; round++) begin
+      int lane;
+      string what;
+      lane = faulty[round];
+      what = $sformatf("x4 port 0 after %s with a bad header on lane %0d", names[round], lane);
+      schedule = new(0, 0);
+      schedule.training(3);
+      schedule.add(BLOCK_DATA, 40);
+      schedule.add(BLOCK_SKP, 1);
+      schedule.add(BLOCK_DATA, 40);
+      if (round == 1) begin
+        schedule.add(BLOCK_EIEOS, EIEOS_BURST);
+        schedule.add(BLOCK_TS1, 8);
+      end
+      fault = schedule.prefix.size();
+      schedule.add(round == 0 ? BLOCK_SKP : round == 1 ? BLOCK_SDS : BLOCK_TS1, 1);
+      schedule.add(BLOCK_DATA, 48);
+      schedule.add(BLOCK_EIEOS, EIEOS_BURST);
+      schedule.add(BLOCK_TS1, 3);
+      schedule.add(BLOCK_SDS, 1);
+      acquire = schedule.prefix.size();
+      schedule.add(BLOCK_DATA, 30);
+      schedule.add(BLOCK_SKP, 1);
+      schedule.add(BLOCK_DATA, 30);
+      schedule.add(BLOCK_SKP, 1);
+      schedule.add(BLOCK_DATA, 30);
+      for (int l = 0; l < 32; l++)
+        skew[l] = l == lane ? 128 : int'(rng.below(96));
+      start_lanes(port_lanes(0), schedule, skew);
+      lanes[lane].add_fault(fault, FAULT_HEADER);
+      wait_more_rows(16'h0001, 40, 2000, $sformatf("x4 port 0 before %s with a bad header", names[round]));
+      read_errors(0, errors);
+      acquisitions = port_acquisitions[0];
+      low_before = low_enable_bytes[0][lane];
 
-    step_note = "a SKP with a bad header on lane 1";
-    while (lowest_index(port_lanes(0)) < sds_error)
-      core_cycles(16);
-    step_note = "a SDS with a bad header on lane 3";
-    while (lowest_index(port_lanes(0)) < ts1_error)
-      core_cycles(16);
-    step_note = "a TS1 with a bad header on lane 2";
-    while (lowest_index(port_lanes(0)) < last - 20)
-      core_cycles(16);
-    step_note = "";
-    wait_more_rows(16'h0001, 20, 1000, "x4 port after a training that follows bad ordered-set headers");
-    apb_check(REG_LANE_LOCK, 32'h0000_000F, 32'h0000_000F);
-    check_port_lock(16'h0001);
-    go_idle();
+      step_note = $sformatf("%s with a bad header on lane %0d", names[round], lane);
+      wait_block_sent(lane, fault);
+      apb_check(REG_LANE_LOCK, 32'h0000_000F & ~(32'd1 << lane), 32'h0000_000F);
+      expect_quiet_until_acquired(0, 3000, what);
+      wait_more_rows(16'h0001, 20, 400, what);
+      if (port_acquisitions[0] != acquisitions + 1)
+        fail($sformatf("%s: port 0 acquired %0d times, expected once", what, port_acquisitions[0] - acquisitions));
+      else if (port_last_id[0] != marker_id(lanes[0].epoch, acquire))
+        fail($sformatf("%s: acquired at %0h, expected the SDS of the recovery training (%0h)", what, port_last_id[0],
+                       marker_id(lanes[0].epoch, acquire)));
+      step_note = "";
+      check_marker_state(0, 2, ROUND_STREAM, errors + 1, errors + 1, what);
+      apb_check(REG_LANE_LOCK, 32'h0000_000F, 32'h0000_000F);
+      check_port_lock(16'h0001);
+      $display("%s: %0d errored bytes delivered with their enable low", what, low_enable_bytes[0][lane] - low_before);
+      go_idle();
+    end
   endtask
 
   // skew at the limit and beyond, overrun, back-to-back markers, acquisition timer

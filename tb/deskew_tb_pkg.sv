@@ -33,7 +33,6 @@ package deskew_tb_pkg;
     bit [63:0]   data;
     bit [63:0]   truth;
     bit          error;
-    bit          suspect;
     int          slip;
     longint      end_bit;
     longint      block_end_bit;
@@ -188,11 +187,10 @@ package deskew_tb_pkg;
 
     bit          rx_locked;
     int          rx_key;
-    bit [1:0]    rx_pending;
-    longint      rx_pending_origin;
+    bit [1:0]    rx_pending[$];
+    longint      rx_pending_origin[$];
     bit          rx_marker_ok;
     int          rx_error_run;
-    bit          rx_suspect;
     int          rx_slip;
 
     int          faults[longint];
@@ -220,9 +218,9 @@ package deskew_tb_pkg;
       payload_bits_sent = 0;
       rx_locked = 0;
       rx_key = 0;
-      rx_pending = 0;
+      rx_pending.delete();
+      rx_pending_origin.delete();
       rx_error_run = 0;
-      rx_suspect = 0;
       rx_slip = 0;
       for (int i = 0; i < CAPTURE_RING; i++)
         capture_time[i] = 0;
@@ -240,16 +238,15 @@ package deskew_tb_pkg;
       garbage_left = skew_bits;
       block_start.delete();
       rx_locked = 0;
-      rx_pending = 0;
+      drop_pending();
       rx_error_run = 0;
-      rx_suspect = 0;
       active = 1;
     endfunction
 
     // the PHY reports electrical idle for a while and its words are lost, so the receiver searches again
     function void blank();
       rx_locked = 0;
-      rx_pending = 0;
+      drop_pending();
       rx_error_run = 0;
     endfunction
 
@@ -266,7 +263,12 @@ package deskew_tb_pkg;
       while (items.size() > 0 && items[items.size() - 1].marker)
         void'(items.pop_back());
       rx_locked = 0;
-      rx_pending = 0;
+      drop_pending();
+    endfunction
+
+    function void drop_pending();
+      rx_pending.delete();
+      rx_pending_origin.delete();
     endfunction
 
     function void add_fault(int at_index, int kind);
@@ -289,7 +291,6 @@ package deskew_tb_pkg;
       item.data = data;
       item.truth = truth;
       item.error = error;
-      item.suspect = rx_suspect;
       item.slip = rx_slip;
       item.end_bit = end_bit;
       item.block_end_bit = block_end;
@@ -306,7 +307,6 @@ package deskew_tb_pkg;
       item.data = 0;
       item.truth = 0;
       item.error = 0;
-      item.suspect = rx_suspect;
       item.slip = rx_slip;
       item.end_bit = block_end;
       item.block_end_bit = block_end;
@@ -428,31 +428,28 @@ package deskew_tb_pkg;
       push_bits(value, mask, length);
 
       // Receiver as the station should see it: a marker counts only behind a block that is no marker, so the
-      // EIEOS that locks the lane does not. The header after an errored block ends the lock, so that block is
-      // neither sent nor searched.
+      // EIEOS that locks the lane does not, and an EIEOS followed by training sets and an SDS reports both. The
+      // header after an errored block ends the lock, so that block is neither sent nor searched.
       if (rx_locked && rx_error_run > 0) begin
         rx_locked = 0;
-        rx_pending = 0;
+        drop_pending();
       end else if (!rx_locked && kind == BLOCK_EIEOS && header == 2'b01 && fault != FAULT_EIEOS_BROKEN) begin
         rx_locked = 1;
         rx_marker_ok = 0;
-        rx_suspect = 0;
       end
       if (rx_locked) begin
         if (header == 2'b10 || header == 2'b00 || header == 2'b11) begin
           bit [127:0] plain;
           bit error;
           error = header != 2'b10;
-          if (rx_pending != 0)
-            push_marker(rx_pending, marker_id(epoch, index), rx_pending_origin, block_end);
-          rx_pending = 0;
+          foreach (rx_pending[i])
+            push_marker(rx_pending[i], marker_id(epoch, index), rx_pending_origin[i], block_end);
+          drop_pending();
           plain = payload[127:0] ^ key_block(seed, rx_key);
           rx_key++;
 
-          // A bad header hides the block's kind. From here to the lane's next EIEOS its descrambler may be off, and
-          // an ordered set taken as data moves the lane's later words two places against the other lanes.
-          if (error)
-            rx_suspect = 1;
+          // A bad header hides the block's kind, so an ordered set taken as data gives the lane two words that the
+          // other lanes lack. The lane loses lock at the next header.
           push_word(plain[63:0], plain_sent[63:0], error, start_bit + 65, block_end);
           push_word(plain[127:64], plain_sent[127:64], error, start_bit + 129, block_end);
           if (error && kind != BLOCK_DATA)
@@ -467,7 +464,6 @@ package deskew_tb_pkg;
             8'h00: begin
               code = CODE_EIEOS;
               rx_key = 0;
-              rx_suspect = 0;
             end
             8'hAA: begin
               code = CODE_SKP;
@@ -482,10 +478,10 @@ package deskew_tb_pkg;
           endcase
           if (fault == FAULT_SKP_NO_END) begin
             rx_locked = 0;
-            rx_pending = 0;
-          end else if (rx_pending == 0 && rx_marker_ok) begin
-            rx_pending = code;
-            rx_pending_origin = marker_id(epoch, index);
+            drop_pending();
+          end else if (code != 0 && rx_marker_ok) begin
+            rx_pending.push_back(code);
+            rx_pending_origin.push_back(marker_id(epoch, index));
           end
           rx_marker_ok = code == 0;
         end
