@@ -27,7 +27,7 @@ R5           pipe2_rst_n pulsed while octet 2 is idle. Both      serious   Each 
                                                                            opening of the gate.
 R6           A link at 16 GT/s leaves electrical idle. The 32    serious   The aligner matches the EIEOS of the rate      bench ``test=f16``
              GT/s EIEOS matcher never locks on runs of 16.                 given by the quasi-static ``cfg_rate_f16``.
-R7           A framing error on lane 5 of a x4 port that is two  serious   A flag array of one bit per lane per block,    bench ``test=errors``
+R7           A framing error on lane 5 of a x4 port that is two  serious   A flag array of one bit per lane per block,    bench ``test=bifurcation``, ``test=errors``
              words ahead of lane 7. The RAM word has no room for           addressed with the RAM.
              a flag, so the byte enables mark the wrong word.
 R8           Top flops and partition pins balanced to one        serious   The top balances the partitions' flops (pin    flat skew measurement, f32 and f16

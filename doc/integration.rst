@@ -42,7 +42,9 @@ Link-layer bus
 
 The bus has no backpressure. A port's word occupies the segments from p mod 8 upward, with its port number in
 ``ll_seg_port``. Bytes from a block that arrived with a framing error are delivered with their byte enable low, so
-the link layer can drop the packet that holds them.
+the link layer can drop the packet that holds them. Such a block also ends its lane's lock and restarts the port,
+which can stop reading before the block, so its bytes may not be delivered at all. The port delivers again after the
+link's recovery training has relocked the lane on an EIEOS and the port has acquired anew.
 
 Scan
 ----

@@ -46,6 +46,31 @@ The lock count at 16-block spacing follows from the aligner's group schedule. 16
 search steps, so every head keeps its bit offset and the compared group moves on by one for each EIEOS. Four EIEOS
 then cover the four groups, and one more allows for a first head that falls in bits that a new search skips.
 
+The scoreboard holds every byte that leaves with its enable high to the byte that the transmitter sent, at its
+place among the port's lanes, counted from the port's last acquisition, and a byte must have its enable low exactly
+when it comes from a block with a framing error. The runs below each failed on the design before the change that
+they check, and pass after it.
+
+=============== ================================================================ ===================================
+Run             Stimulus                                                         Expected
+=============== ================================================================ ===================================
+``skew``        x2 port 0 with the transmitter 6% slow; lane 0 held for 64 to    the port either stays locked with
+                72 pclk cycles and then catching up, on a freshly trained port   its error count unchanged or
+                for each stall, swept twice with pclk0 moved by 0.5 ns           restarts once, and no wrong byte
+                                                                                 leaves with its enable high
+``errors``      x4 port 0, three links: a SKP with a bad sync header on lane 1,  the lane unlocked, nothing
+                the SDS of a training on lane 3, a TS1 among data blocks on      delivered until the port acquires
+                lane 2, the errored lane the latest, each followed 48 blocks     once at the training's SDS, one
+                later by a recovery training                                     error counted, no wrong byte with
+                                                                                 its enable high
+``registers``   x8 port 4 streaming; PORT_CFG[4] written 5h, Dh, 5h, 3h, 5h in   no row in a new setting before the
+                turn, 24 writes, with apb_clk moved 0.33 ns against core_pll     port acquires again under it
+                before each
+``ppm``         every pclk 300 ppm fast, x16 port 8: 40,000 cycles of data       every lane locked after the 11th
+                blocks, then 11 rounds of an EIEOS and 32 TS1 (TS2 in the        EIEOS and four SKPs later, one
+                last), SDS and data with a SKP every 100 blocks                  acquisition, no error counted
+=============== ================================================================ ===================================
+
 Survivors
 ~~~~~~~~~
 
@@ -114,8 +139,20 @@ top            ``context_init.sv:10``     bit 2 of the init entry inverted      
                                                                                  same 32 cycles. Equivalent.
 ============== ========================== ====================================== =======================================
 
-Known weakness
---------------
+Known weaknesses
+----------------
+
+Whether an errored block's bytes reach ``ll_`` depends on the skew, since the port stops reading when the lane's
+lock ends, so the place of a lane's enable-low bytes in its port is checked only for the lanes whose errored bytes
+arrive (22 to 31 of 32 lanes per configuration in ``test=bifurcation`` with seed 1). A lane that is sent a
+different block on purpose (the ``markers`` run's faults) is not checked for position. The overrun check depends
+on the clock phases, and seed 1 hits four stalls over the two sweeps. The PORT_CFG check covers one x8 port in the
+lower half, and it accepts rows of the old setting for 30 cycles after the write.
+
+The ``skew`` section of a late event behind a restart slot fails with ``+seed=2`` and ``+seed=7`` (lag 160, late
+32): port 11 pairs lane 22's first SKP with lane 23's SKP nine blocks later, which the acquisition timer should
+prevent. It fails the same way with the earlier bench and RTL. The cause has not been analysed, so a fault of the
+engine is not ruled out.
 
 The section of ``test=idle`` that withholds one word in 16 on each lane independently fails with ``+seed=3`` and
 ``+seed=5``, because independent gaps let the lanes drift apart without bound. Sign-off runs the default seed 1,

@@ -167,7 +167,8 @@ command `signoff`, which is the project's sign-off. `make model` also needs Debi
 | `make mutants` | `signoff run --only coverage,mutants` on both levels |
 | `make octet-place`, `make top-place` | synthesis to detailed placement of each level |
 | `make octet-views`, `make top-final` | each level to its routed database and GDS (the partition with its views for the top) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
+| `make top-views` | the top's hand-off views from its final database: GDS, abstract LEF, netlist, SPEF, a Liberty model per corner and the SDC of each mode as the timer resolved it (`build/deskew_station/handoff`) |
+| `make signoff` | both levels to GDS with the top's hand-off views, `signoff run` on each, then `make own-checks` |
 | `make early` | `signoff run --early` on both levels |
 | `make own-checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make own-checks-selftest` | each own check on a bad input, passing only when the check fails |
