@@ -61,3 +61,5 @@ top-R,deskew_station,sign-off,all,-0.081,-5.46,-0.010,,0,71136,9911.2,,SIGNOFF F
 top-S,deskew_station,detailed route,f32,,,,,0,,,,top-R with its 25 swapped nets unrouted then f32 SS / f32 FF / f32 SS sessions / slew split (158 buffers) / hold patch (6 delay cells) / f32 SS and the route keeping every untouched wire: one attempt of 39 minutes (0 markers after seven passes); touched nets routed at 1.9 times their pin spread,runs/deskew_station_top_s.rst
 top-S,deskew_station,final,f32,-0.174,-22.57,0.030,,0,71331,9938.9,,steps at +21.8 ps on their estimates; 33 slew misses at SS and none of capacitance; hold at FF +8.5 ps,runs/deskew_station_top_s.rst
 top-S,deskew_station,sign-off,all,-0.174,-22.57,0.001,,0,71331,9938.9,,SIGNOFF OPEN with 26 checks passing (routing lvs drc parasitics and clocks pass; port skew 26.5 ps; clock-pin slew 47.9 ps); hold met in every mode and corner; slack (setup); electrical (33 slew misses) and ir open,runs/deskew_station_top_s.rst
+octet-12,lane_octet,final,f32,0.128,0.000,0.013,,0,,5232.9,,framing error ends the lock and the search keeps FIFO room (commit 7cced45); laid out from an empty build; f32 SS session rerouted every net after DRT-1231,runs/octet-12-framing-and-search.rst
+octet-12,lane_octet,sign-off,all,0.128,,0.010,0,0,35153,5232.9,,SIGNOFF PASS at commit 162fb41 with 26 checks passing; mutants 26 of 30 and 19 of 20,runs/octet-12-framing-and-search.rst

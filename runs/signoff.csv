@@ -26,16 +26,16 @@ lane_octet,bench_idle_end_ns,5992.5
 lane_octet,bench_idle_start_ns,4992.7
 lane_octet,bench_latency_cycles,14.87
 lane_octet,bench_throughput_pct,100.07
-lane_octet,cell_area_um2,5179.08
-lane_octet,core_area_um2,7528.59
-lane_octet,die_area_um2,7908.37
-lane_octet,excepted_endpoints,5000
+lane_octet,cell_area_um2,5232.88
+lane_octet,core_area_um2,7660.08
+lane_octet,die_area_um2,8043.13
+lane_octet,excepted_endpoints,5032
 lane_octet,exceptions,16
-lane_octet,hold_slack_ns,0.004983
+lane_octet,hold_slack_ns,0.010028
 lane_octet,max_delays_ns,13
 lane_octet,period_ns,1
-lane_octet,power_mw,13.4134
-lane_octet,setup_slack_ns,0.124448
-lane_octet,synth_cells,34975
-lane_octet,timed_endpoints,32532
-lane_octet,wire_length_um,145897
+lane_octet,power_mw,13.5184
+lane_octet,setup_slack_ns,0.127596
+lane_octet,synth_cells,35153
+lane_octet,timed_endpoints,32580
+lane_octet,wire_length_um,147490
