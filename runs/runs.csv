@@ -63,3 +63,6 @@ top-S,deskew_station,final,f32,-0.174,-22.57,0.030,,0,71331,9938.9,,steps at +21
 top-S,deskew_station,sign-off,all,-0.174,-22.57,0.001,,0,71331,9938.9,,SIGNOFF OPEN with 26 checks passing (routing lvs drc parasitics and clocks pass; port skew 26.5 ps; clock-pin slew 47.9 ps); hold met in every mode and corner; slack (setup); electrical (33 slew misses) and ir open,runs/deskew_station_top_s.rst
 octet-12,lane_octet,final,f32,0.128,0.000,0.013,,0,,5232.9,,framing error ends the lock and the search keeps FIFO room (commit 7cced45); laid out from an empty build; f32 SS session rerouted every net after DRT-1231,runs/octet-12-framing-and-search.rst
 octet-12,lane_octet,sign-off,all,0.128,,0.010,0,0,35153,5232.9,,SIGNOFF PASS at commit 162fb41 with 26 checks passing; mutants 26 of 30 and 19 of 20,runs/octet-12-framing-and-search.rst
+top-T,deskew_station,placement,f32,0.021,0.000,0.021,,,,,,new top layout from an empty build on the RTL of commit 6cbadff and the octet-12 partition; ideal clocks; 59699 synthesized cells,runs/deskew_station_top_t.rst
+top-T,deskew_station,hold repair,f32,0.003,0.000,0.011,,,,,,after the clock tree and five hold sessions; 74 slew misses; top-N -0.179 at the same point,runs/deskew_station_top_t.rst
+top-T,deskew_station,global route,f32,-0.017,-0.13,-0.015,0,,,,,before repair -0.144 (TNS -19.15 ns); repair to +0.005 on its estimate; 0 overflow at 22.98% of 5.76 million tracks; top-N -0.085,runs/deskew_station_top_t.rst
