@@ -907,6 +907,14 @@
     wait_more_rows(ports, 10, 2000, "streaming before a reset");
   endtask
 
+  // exactly count words on the given lanes, which are held without valid before and after
+  task automatic send_words(bit [31:0] lane_mask, int octet, int count);
+    @(posedge pclk[octet]);
+    lane_stall &= ~lane_mask;
+    repeat (count) @(posedge pclk[octet]);
+    lane_stall |= lane_mask;
+  endtask
+
   task automatic test_resets();
     bit [3:0] cfg[16];
     bit [15:0] ports;
@@ -1158,6 +1166,62 @@
       check_marker_state(0, 2, ROUND_STREAM | ROUND_EIEOS, errors + 1, errors + 1, "octet reset in an EIEOS burst");
     end
     go_idle();
+
+    // Octet 0 in reset while its PHY sends. Nothing captured during a reset may reach a lane, so an EIEOS whose head
+    // arrives in the reset, followed after the release by its tail and data blocks alone, locks no lane. The word
+    // counts are exact and even, and the first reset overflows any FIFO that still took words, so that such a FIFO
+    // would hold exactly the noise word and the head when the lanes search. Swept over three pclk0 phases.
+    clear_cfg(cfg);
+    configure(cfg);
+    for (int round = 0; round < 3; round++) begin
+      LinkSchedule training;
+      LinkSchedule head_first;
+      training = new(0, 0);
+      training.training(3);
+      head_first = new(0, 0);
+      head_first.add(BLOCK_EIEOS, 1);
+      pclk_shift[0] = 0.3 * round;
+      wait_octets_idle(4'h1, 20);
+
+      // training during a long reset, then silence
+      lane_stall[7:0] = '1;
+      epoch_counter++;
+      for (int lane = 0; lane < 8; lane++)
+        lanes[lane].start(training, epoch_counter, 32 * lane, lane % 8, rate_f16);
+      core_cycles(20);
+      pipe_rst_n[0] = 0;
+      core_cycles(20);
+      send_words(32'hFF, 0, 48);
+      core_cycles(20);
+      pipe_rst_n[0] = 1;
+      core_cycles(100);
+      apb_read(REG_LANE_LOCK, value);
+      if (value[7:0] != 8'h0)
+        fail($sformatf("octet 0 lanes %02h locked on training sent during its reset (round %0d)", value[7:0], round));
+
+      // data blocks captured between the resets
+      send_words(32'hFF, 0, 8);
+      core_cycles(60);
+
+      // a noise word and the first 96 bits of an EIEOS during the reset, the rest after the release
+      pipe_rst_n[0] = 0;
+      core_cycles(20);
+      epoch_counter++;
+      for (int lane = 0; lane < 8; lane++) begin
+        lanes[lane].stop();
+        lanes[lane].start(head_first, epoch_counter, 32, lane % 8, rate_f16);
+      end
+      send_words(32'hFF, 0, 4);
+      core_cycles(20);
+      pipe_rst_n[0] = 1;
+      core_cycles(60);
+      lane_stall[7:0] = '0;
+      core_cycles(300);
+      apb_read(REG_LANE_LOCK, value);
+      if (value[7:0] != 8'h0)
+        fail($sformatf("octet 0 lanes %02h locked on an EIEOS head sent during its reset (round %0d)", value[7:0], round));
+      go_idle();
+    end
   endtask
 
   // link drop mid-block, idle gating and re-training
