@@ -74,7 +74,8 @@ Run             Stimulus                                                        
 Survivors
 ~~~~~~~~~
 
-The mutants below are equivalent at the ports, or can be seen only through timing, power or chance.
+The mutants below survived the draws of octet-12's sign-off run (partition) and of the top's run at commit
+fb0b9bc. They are equivalent at the ports, or can be seen only through timing, power or chance.
 
 ============== ========================== ====================================== =======================================
 Level          Place                      Change                                 Reason
@@ -104,11 +105,6 @@ partition      ``block_aligner.sv:54``    ``fill`` restarts at 2                
                                                                                  specification skips only the first 31
                                                                                  bits of a search and leaves the rest
                                                                                  free.
-partition      ``block_gearbox.sv:200``   block type loaded in every cycle       While a header waits for data the
-                                                                                 block type is reloaded from it, and it
-                                                                                 is loaded again when the header is
-                                                                                 taken, before any use. Equivalent, but
-                                                                                 the proof did not finish.
 top            ``lane_output.sv:42``      seed loaded on every EIEOS code, with  Loads in cycles without a word are
                                           or without a word                      harmless except at an ordered-set
                                                                                  header that waits for its first symbol
@@ -117,9 +113,6 @@ top            ``lane_output.sv:42``      seed loaded on every EIEOS code, with 
 top            ``lane_fifo.sv:50``        ``gap`` kept through a pclk reset      The flag marks at most the first entry
                                                                                  after the reset, whose pop restarts a
                                                                                  search that has not locked.
-top            ``port_lanes.sv:58``       x16 lane group inverted for port 4     Port 4 is never active at x16, so
-                                                                                 ``port_active`` masks the result.
-                                                                                 Equivalent.
 top            ``clock_root.sv:100``      ``div_select`` ignores ``pll_select``  The interlock matters only when the
                                                                                  divided side's request is set while
                                                                                  the core_pll gate is still open, after
@@ -137,6 +130,17 @@ top            ``deskew_slice.sv:70``     assembly stage kept when lock is lost 
 top            ``context_init.sv:10``     bit 2 of the init entry inverted       The sequencer writes the same 32
                                                                                  entries in another order within the
                                                                                  same 32 cycles. Equivalent.
+top            ``clock_gate.sv:8``        a partition's core_clk gate enable     The core branch of that octet is never
+                                          held high                              gated, which only idle power shows, as
+                                                                                 for the partition's pclk gate.
+top            ``block_gearbox.sv:152``   the search backlog count not cleared   After a search restart the count stays
+                                          by a reset or a restart                at its limit while the FIFO still
+                                                                                 holds an entry, so the search restarts
+                                                                                 again at the next pop and drops one
+                                                                                 more entry. At +300 ppm the lanes
+                                                                                 still lock within the 11 EIEOS of the
+                                                                                 ``ppm`` run, so only the time to lock
+                                                                                 can show it.
 ============== ========================== ====================================== =======================================
 
 Known weaknesses

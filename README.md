@@ -12,97 +12,92 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 
 ## Status
 
-The partition `lane_octet` is signed off: its `signoff run` ends in SIGNOFF PASS on the octet-09 layout
-(runs/octet-09-shift-hold-flow.rst, run on commit 16b34ca with the partition's pending rows removed). `make signoff`
-from an empty build has run through, in two parts on the same build folder (runs/make-signoff-clean.rst): started at
-commit 42427ad, stopped by hand in the top's repair sessions, and resumed at commit 7d76e23, whose flow files are
-those of 42427ad; the top's `signoff run` was started by hand as soon as its GDS existed, to overlap the stage
-reports. The partition came out with octet-09's figures and its `signoff run` ends in SIGNOFF PASS each time
-(octet-10, octet-11).
+The partition `lane_octet` is signed off: its `signoff run --record` ends in SIGNOFF PASS on the octet-12 layout at
+commit 162fb41 (runs/octet-12-framing-and-search.rst), laid out from an empty build by `make octet-views` with the
+RTL of the mends below.
 
-The top `deskew_station` is not signed off. Its latest sign-off record is top-S's (runs/deskew_station_top_s.rst).
-top-S starts from top-R (runs/deskew_station_top_r.rst): top-Q's repair sessions on top-O's layout, routed by the
-route stage in its kept-wire mode, which keeps every wire that no session touched. On top-R's database it ran these
-steps: f32 SS, f32 FF and f32 SS sessions; the slew split on the routed wires (`split.tcl`); the hold patch at FF
-(`hold_patch.tcl`); a last f32 SS session; then a kept-wire route. It used the scripts of commit 51b17b2 and was
-built stage by stage in a scratch folder, not by one `make signoff`.
+The RTL changed at commits 7cced45, 6cbadff and d28b074, after it had been frozen at ef4f89e, to mend four faults
+that new testbench runs showed (doc/verification.rst lists the runs, each of which failed before its mend):
 
-Its complete `signoff run --record` (figures in runs/signoff.csv) ends in SIGNOFF OPEN: every failing item has its
-pending row. Routing, LVS, DRC, parasitics and clocks pass. Hold passes in every mode and corner, and there is no
-capacitance miss. Open:
+- a port that read the word being overwritten in the cycle its lane overflowed;
+- a framing error on one lane's ordered set, which misplaced that lane and could leave its descrambler ahead, with
+  wrong bytes delivered with their enables high (a framing error now ends the lane's lock);
+- one read in a port's new setting in the cycle of a PORT_CFG write;
+- lanes that lost lock right after locking when a long search at +300 ppm had filled their FIFO (a search now
+  restarts when a FIFO entry has waited four cycles).
 
-- setup -174.1 ps in f32 SS (285 endpoints, 22.57 ns in all);
-- 33 slew misses at SS, worst 0.53 ns on a scan-enable net;
-- drop 4.73% / 3.54%.
+The engine's assertion that no port is locked while a restart is pending is back, guarded by a first reset.
 
-The steps had reached +21.8 ps of f32 SS setup on their estimates. The kept-wire route then routed the 410 nets that
-they had touched at 1.9 times their pin spread, since the kept wires hold the short routes. The worst path runs
-through such nets.
+The top `deskew_station` is not signed off, and it has not yet been laid out to a final database with the current
+RTL. Its latest sign-off record, top-S (runs/deskew_station_top_s.rst), is of the RTL before these commits and of
+the octet-09 partition; its figures below are kept for reference. top-T, a new layout of the top from an empty build
+on the RTL of commit 6cbadff (the last change, d28b074, only stops an overrun from being raised by a settings
+change), on the octet-12 partition, was built by `make top-route` through global route in this session
+(runs/deskew_station_top_t.rst). Its global route has no overflow and reads f32 SS setup -17.3 ps (TNS -0.13 ns)
+and hold -14.9 ps after the route of the repaired nets, where top-N read -85.2 ps and -54.2 ps. Its detailed route,
+repair sessions, final stage and sign-off run have not been reached.
 
-top-R read setup -81.3 ps, but with 20 open nets. The setup repair swaps pins, and the sessions did not yet count
-those nets as touched, so their kept wires stayed on the old pins; commit 96472b2 fixes this. top-Q, which routes
-every signal net again, read -100.4 ps, hold -11.0 ps and 96 slew misses, with no opens. Its flow (f32 TT, f32 SS
-and f32 FF, then a route of every signal net) is still the committed default of the fix stage; the split, the hold
-patch and the kept-wire route are named on make's command line. top-N, the make signoff run of the earlier flow
-(runs/make-signoff-clean.rst), ended in SIGNOFF FAIL with setup -184.5 ps, hold -17.2 ps and 224 slew misses.
+top-S's `signoff run --record` ended in SIGNOFF OPEN, every failing item on its pending row: setup -174.1 ps in f32 SS
+(285 endpoints, 22.57 ns in all), 33 slew misses at SS, worst 0.53 ns on a scan-enable net, and drop 4.73% / 3.54%.
+Routing, LVS, DRC, parasitics and clocks passed, and hold passed in every mode and corner. top-S was built stage by
+stage from top-R's database (runs/deskew_station_top_r.rst), with f32 SS, f32 FF and f32 SS sessions, the slew split
+(`split.tcl`), the hold patch (`hold_patch.tcl`), a last f32 SS session and a route that keeps every untouched wire.
+Its steps had reached +21.8 ps of setup on their estimates, and the route then took the nets that they had touched
+at 1.9 times their pin spread. top-Q, which routes every signal net again, read -100.4 ps with no opens, and its flow
+is still the committed default of the fix stage.
+
+`make signoff` has not run through in one go: by the stage times of top-N and top-T it needs about eleven hours
+with the fix stage's second round, more than one working session here.
 
 Top figures below come from top-S unless the row says otherwise, with earlier runs beside them. The SRAMs have a
-typical-only timing view, so every timing figure that involves them is an estimate. RTL freeze is declared at commit
-ef4f89e, the last change to `rtl/`; a later RTL change needs a reason from a report, a review or a failing test.
+typical-only timing view, so every timing figure that involves them is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, all lanes at 32 GT/s | at least 99.5% | 100.07% | bench `test=workload` |
-| Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` |
-| Setup, partition, every mode and corner | met | +124.4 ps (f32 SS) | partition sign-off run (octet-09) |
-| Hold, partition, every mode and corner | met | +5.0 ps (scan_shift FF); f32 and f16 +10.9 ps (FF) | partition sign-off run (octet-09) |
+| Latency, PIPE pins to `ll_`, last lane | at most 24 cycles | 14.87 cycles | bench `test=workload`, `make latency` on octet-12's sign-off run |
+| Setup, partition, every mode and corner | met | +127.6 ps (f32 SS); octet-09 +124.4 ps | partition sign-off run (octet-12; octet-09) |
+| Hold, partition, every mode and corner | met | +10.0 ps (scan_shift FF); f32 and f16 +13.3 ps (FF); octet-09 +5.0 and +10.9 ps | partition sign-off run (octet-12; octet-09) |
 | Setup and hold, top, every mode and corner | met | setup -174.1 ps in f32 SS (285 endpoints, 22.57 ns in all) inside the engine, from `u_engine_pipeline.write_stage_port[3]` to `u_engine_pipeline.read_pointer[29]`; hold met in every mode and corner. top-R (20 opens): setup -81.3 ps (139 endpoints), hold -10.4 ps at FF from `scan_in[122]` into `u_octet3`. top-Q: setup -100.4 ps (342 endpoints, 13.83 ns), f16 +21.8 ps, hold -11.0 ps at FF in f32 and f16, -1.6 ps in scan_shift FF. top-O: setup -171.9 ps (312 endpoints, 18.03 ns), hold -21.1 ps at FF in every mode. top-N: setup -184.5 ps, hold -17.2 ps. top-L: setup -155.0 ps (116 endpoints), hold -10.0 ps. top-M: setup -90.2 ps, hold -33.9 ps. top-K: setup -1,008.2 ps | top-S sign-off run; top-R, top-Q, top-O, top-N, top-L, top-M and top-K sign-off runs |
 | Top routing | no marker, no short | none: routing, LVS and DRC pass (top-Q, top-O, top-N and top-L the same; top-R: 20 open nets, routing, LVS and parasitics fail) | top-S sign-off run; top-R, top-Q, top-O, top-N and top-L sign-off runs |
 | Clock-pin slew at TT, top | at most 60 ps | 47.9 ps (top-R 47.9 ps, top-Q 44.1 ps, top-O 48.0 ps, top-L 46.0 ps; top-M: 139.3 ps on one leaf net, a fail; top-N: 66.75 ps on one leaf pin, a fail) | top-S sign-off run; top-R, top-Q, top-O, top-L, top-M and top-N sign-off runs |
 | Port skew, top | 5% of the period | passes in every mode and corner: core_pll 26.5 ps at most (limit 50, f32 SS), `ll_phase` 23.2 ps in f16 SS; core_div2 26.6 ps (limit 100); scan_clk 34.9 ps (limit 500). top-Q: core_pll 27.1 ps; top-R: 26.1 ps. top-O: core_pll 67.7 ps at the `ll_phase` register, a fail; top-N: 52.6 ps at the same register, a fail; top-L: 48.2 ps | top-S sign-off run; top-R, top-Q, top-O, top-N and top-L sign-off runs |
 | Top power | reported only | 152.7 mW at TT, the RAMs at their Liberty power (top-Q and top-R 152.6 mW; top-L, top-N and top-O 152.4 mW) | top-S sign-off run; top-R, top-Q, top-L, top-N and top-O sign-off runs |
-| core_clk insertion inside the partition | 250 ps, 40 ps spread | 192 ps mean at SS, skew 38 ps | partition sign-off run (octet-09) |
-| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 187 ps mean at SS | partition sign-off run (octet-09) |
+| core_clk insertion inside the partition | 250 ps, 40 ps spread | 190.8 ps mean at the port registers at SS (octet-09 192 ps); the tree's late arrivals 213.0 to 227.0 ps at SS | partition sign-off run (octet-12, clocks), clock tree stage log (octet-12) |
+| pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186.8 ps mean at the port registers at SS (octet-09 187 ps); the tree's late arrivals 204.1 to 216.6 ps at SS | partition sign-off run (octet-12, clocks), clock tree stage log (octet-12) |
 | core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32: 718.8 ps, skew 183.8 ps; f16: 1,350.6 ps, skew 189.3 ps, the latest sink in slice 8, the earliest a partition synchronizer; pclk 212.4 ps, skew 40.1 ps. top-Q: 721.0 ps and 1,348.5 ps, skew 183.1 and 188.7 ps. top-O: 727.8 ps and 1,261.6 ps, skew 187.8 and 193.5 ps; top-N: 710 ps and 1,328 ps, skew 197 ps; top-L: 701.0 ps and 1,253.4 ps, skew 180.7 and 179.4 ps | `make clock-insertion` on top-S, top-Q, top-O, top-N and top-L |
 | SLVT share | at most 25% | 7.3% partition, 3.0% top (2,128 of 71,331 cells; top-Q and top-L 3.0%, top-N and top-O 2.9%) | `make slvt-share` on octet-09, top-S, top-Q, top-L, top-N and top-O |
 | Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW; partition 2.2%, top's own logic 6.9%); top-J 3.9% | `make idle-power` on top-N and octet-09, its last run resumed alone (runs/make-signoff-clean.rst); on top-J; not run on top-K, top-L or top-M |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.14%; top-S 4.73% on VDD, 3.54% on VSS with the RAMs at their Liberty power, the nearest sign-off takes, worst at the context RAMs; 2.08% / 2.19% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-Q, top-O and top-N the same to 0.01 pt; top-L, on an earlier grid, 3.58% / 3.90% and 2.56% / 3.29% | partition sign-off run (octet-09); top-S sign-off run and `make ram-drop` on top-S; top-Q, top-O, top-N and top-L the same |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.12% (octet-09 0.14%); top-S 4.73% on VDD, 3.54% on VSS with the RAMs at their Liberty power, the nearest sign-off takes, worst at the context RAMs; 2.08% / 2.19% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them). top-Q, top-O and top-N the same to 0.01 pt; top-L, on an earlier grid, 3.58% / 3.90% and 2.56% / 3.29% | partition sign-off run (octet-12); top-S sign-off run and `make ram-drop` on top-S; top-Q, top-O, top-N and top-L the same |
 | Top global-route overflow | none | none (0 of 5.77 million tracks) | runs/deskew_station_route.rst |
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
-| Partition cells | plan 27,000 | 34,975 synthesized, 38,648 placed | partition sign-off run (octet-09) |
+| Partition cells | plan 27,000 | 35,153 synthesized, 38,666 placed (octet-09: 34,975 and 38,648) | partition sign-off run and final database (octet-12) |
 | Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 71,331 placed (top-Q 71,136, top-L 70,966, top-N 70,787, top-O 70,734) | `make slvt-share` on top-S; top-Q and top-L sign-off runs; `make slvt-share` on top-N and top-O |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage (octet-09, top-L, top-N) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | sign-off mutants (octet-09, top-L, top-N); survivors in doc/verification.rst |
 | Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on octet-09, top-S, top-Q, top-L and top-N |
-| Control outputs after reset, four-state | none unknown | 0 of 9,850 samples | `make reset-xcheck` |
+| Control outputs after reset, four-state | none unknown | 0 of 9,850 samples (4,882 in f32, 4,968 in f16) | `make reset-xcheck` on the RTL of commit 4d196cf |
 
-Closed: specification, interface and review table; the Murphi models of the engine protocol (both pass); the
-reference model and its vectors; the whole RTL at full size, frozen at ef4f89e; the testbench, whose runs pass under
-`signoff run --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode constraints
-of both levels, which pass `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-09). On top-L, 26
-sign-off checks pass, among them structure, crossings, equivalence, gate simulation, placement, grid, power,
-routing, LVS, DRC, sdc, constrained, exceptions, clocks (clock-pin slew and port skew) and levels (the GDS carries
-the signed-off partition). The project's own checks each fail on a bad input (`make own-checks-selftest`,
-doc/verification.rst); on top-L, flat timing agrees with sign-off's setup, scan shift and SLVT share pass, and
-`ram-drop` and `clock-insertion` fail (above). On top-N, SLVT share, scan shift, the four-state reset check and
-latency pass, and `ram-drop`, `clock-insertion` and utilization fail; flat timing reads setup -184.5 ps in f32 SS,
-as sign-off does, and hold -8.5 ps at FF inside a slice's scan path. Idle power passes on top-N (4.0%) and passed on
-top-J (3.9%); it was not run on top-K, top-L, top-M or top-O. On top-O, 25 sign-off checks pass, the same as on
-top-L less clocks (port skew), and SLVT share passes (2.9%); `clock-insertion`, `ram-drop` and utilization fail
-(above); flat timing reads setup -171.9 ps in f32 SS, as sign-off does, and hold -17.6 ps at FF inside a slice's
-scan path; clock slew passes, with no clock-slew limit in the SDC; scan shift (164 chains, 0 mismatched bits) and
-the four-state reset check pass. On top-Q, 25 sign-off checks pass, and every clocks item passes (the check failed
-only on its pending row, now removed); SLVT share (3.0%), scan shift (164 chains, 0 mismatched bits) and clock slew
-pass; `clock-insertion`, `ram-drop` and utilization fail (above); flat timing did not finish on top-Q (its f32
-sessions read setup -100.4 ps in f32 SS, as sign-off does), so it has no verdict there. On top-S, 26 sign-off
-checks pass, among them routing, LVS, DRC, parasitics and clocks, and slack, electrical and ir stay open on their
-pending rows; SLVT share (3.0%), scan shift (164 chains, 0 mismatched bits) and clock slew pass, `clock-insertion`,
-`ram-drop` and utilization fail (above); flat timing reads setup -174.1 ps in f32 SS, as sign-off does, and meets
-hold in every mode at SS and FF (+10.6 ps inside `u_octet3`); idle power, latency and the four-state reset check
-were not run on top-S.
+Closed: specification, interface and review table; the reference model and its vectors (regenerated with gap-free
+training); the RTL at full size with the four mends; the testbench, whose 21 bench items pass under `signoff run
+--only lock,design,bench` on both levels; coverage on both levels; three-mode constraints of both levels, which pass
+`signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-12); `make top-views`, whose abstract, netlist
+and f32 SDC steps ran on top-T's grid database (its SPEF and Liberty steps need a routed database and have not run).
+The Murphi models of the engine protocol pass, as last run before this change; they keep a lane locked through a
+framing error, which the design no longer does, and were not run again. The project's own checks each fail on a bad
+input (`make own-checks-selftest`, doc/verification.rst).
 
-Open (each in signoff/pending with its figure):
+On top-S, the last top layout with a sign-off run (earlier RTL), 26 sign-off checks pass, among them routing, LVS,
+DRC, parasitics and clocks, and slack, electrical and ir stay open on their pending rows; SLVT share (3.0%), scan
+shift (164 chains, 0 mismatched bits) and clock slew pass; `clock-insertion`, `ram-drop` and utilization fail
+(above); flat timing reads setup -174.1 ps in f32 SS, as sign-off does, and meets hold in every mode at SS and FF
+(+10.6 ps inside `u_octet3`). Idle power (4.0%) last ran on top-N and passes; latency and the four-state reset check pass on the current RTL.
+The top-L to top-Q results are in their run records.
 
+Open (each top item in signoff/pending with its figure, for top-S):
+
+- The top on the current RTL: top-T has reached global route; its detailed route, repair, final stage, hand-off
+  views and sign-off run remain. The pending rows still describe top-S.
 - Top timing (top-S): setup -174.1 ps in f32 SS on 285 endpoints (22.57 ns in all), the worst inside the engine
   from `u_engine_pipeline.write_stage_port[3]` to `u_engine_pipeline.read_pointer[29]`; hold passes in every mode
   and corner. Each round of repair reaches positive setup on its estimates (top-Q's sessions +20.4 ps, top-S's steps
@@ -139,6 +134,9 @@ Open (each in signoff/pending with its figure):
 - `make signoff` ran through only in two parts on one build folder, stopped once by hand and resumed; by its stage
   times it needs about eleven hours in one go, and about two and a half more with the fix stage's second round, more
   than one working session here. top-R and top-S were built stage by stage in scratch, from top-Q's sessions.
+- TOP_MUTANTS_LINE
+- The bench's `skew` run fails with `+seed=2` and `+seed=7` in its late-event section (port 11 pairs SKPs nine
+  blocks apart), on the earlier RTL as well; the cause has not been analysed (doc/verification.rst).
 
 ## Documents
 
