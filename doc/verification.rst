@@ -17,15 +17,17 @@ both checks on both levels, which takes about 18 minutes at four threads, and CI
 ================== ============= ============= ============= ==============
 Level              All caught    Control       Lines         Branches
 ================== ============= ============= ============= ==============
-``lane_octet``     27 of 30      18 of 20      218 of 218    115 of 116
-``deskew_station`` 26 of 30      18 of 20      885 of 885    433 of 435
+``lane_octet``     26 of 30      19 of 20      223 of 223    116 of 117
+``deskew_station`` 26 of 30      17 of 20      906 of 906    440 of 442
 ================== ============= ============= ============= ==============
 
 The branches not reached are the scan side of the clock muxes, since ``scan_mode`` is low in every run, and one
 arm of ``engine_merge.sv`` line 128 (an event slot of an active port whose state is still idle).
 
-Ten of the partition's mutants survived the bench before the tests below were added. The tests were written from
-the specification and catch five of them.
+Ten of the partition's mutants survived the bench before the first four tests below were added, and they catch five
+of them. The ``resets`` test was added for a later draw, in which the pclk side's reset held off survived at both
+levels. It catches that mutant in the top's draw and, on a copy of the RTL with it applied, at the partition, where
+the draw has not been run again. The tests were written from the specification.
 
 =============== ================================================================ ===================================
 Run             Stimulus                                                         Expected
@@ -40,6 +42,10 @@ Run             Stimulus                                                        
                                                                                  block
 ``idle``        six trainings with one word in four withheld on every lane at    no framing error counted, every
                 once                                                             port deskewed
+``resets``      octet 0's lanes send a training while its pclk reset is held,    no lane of octet 0 locks
+                and later a noise word and the first 96 bits of an EIEOS during
+                a second reset, the rest after the release, at three pclk0
+                phases
 =============== ================================================================ ===================================
 
 The lock count at 16-block spacing follows from the aligner's group schedule. 16 blocks are 2,080 bits, which is 65
@@ -74,8 +80,8 @@ Run             Stimulus                                                        
 Survivors
 ~~~~~~~~~
 
-The mutants below survived the draws of octet-12's sign-off run (partition) and of the top's run at commit
-fb0b9bc. They are equivalent at the ports, or can be seen only through timing, power or chance.
+The mutants below survived the draws of octet-12's sign-off run (partition, at commit 162fb41) and of the top's
+coverage and mutant run at commit 6532840. They are equivalent at the ports, or can be seen only through timing, power or chance.
 
 ============== ========================== ====================================== =======================================
 Level          Place                      Change                                 Reason
@@ -113,6 +119,10 @@ top            ``lane_output.sv:42``      seed loaded on every EIEOS code, with 
 top            ``lane_fifo.sv:50``        ``gap`` kept through a pclk reset      The flag marks at most the first entry
                                                                                  after the reset, whose pop restarts a
                                                                                  search that has not locked.
+top            ``port_lanes.sv:58``       x16 lane group inverted for port 4     Port 4 is never active at x16, so
+                                                                                 ``port_active`` masks the result.
+                                                                                 Equivalent; its proof finished in one
+                                                                                 run of the draw and not in another.
 top            ``clock_root.sv:100``      ``div_select`` ignores ``pll_select``  The interlock matters only when the
                                                                                  divided side's request is set while
                                                                                  the core_pll gate is still open, after
@@ -130,9 +140,6 @@ top            ``deskew_slice.sv:70``     assembly stage kept when lock is lost 
 top            ``context_init.sv:10``     bit 2 of the init entry inverted       The sequencer writes the same 32
                                                                                  entries in another order within the
                                                                                  same 32 cycles. Equivalent.
-top            ``clock_gate.sv:8``        a partition's core_clk gate enable     The core branch of that octet is never
-                                          held high                              gated, which only idle power shows, as
-                                                                                 for the partition's pclk gate.
 top            ``block_gearbox.sv:152``   the search backlog count not cleared   After a search restart the count stays
                                           by a reset or a restart                at its limit while the FIFO still
                                                                                  holds an entry, so the search restarts

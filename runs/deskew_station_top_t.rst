@@ -51,10 +51,13 @@ tests the lane limit and the settings change, on the same comparators as the ava
 endpoint was among the worst five there. At global route the repair's last worst endpoint was a read pointer
 (``u_read_schedule.read_pointer[184]``), at +5.1 ps on its estimate.
 
-Not run
--------
+Detailed route and what was not run
+-----------------------------------
 
-The detailed route was started after the global route; the repair sessions, the fix stage, the final stage, the
-hand-off views and the sign-off run of top-T were not reached in this session. The comparison with top-N is of one
+The detailed route at ten threads (peak 30.3 GB) fell from 39,024 markers after its first pass to 9,235, 7,496
+and 341 after the next three, a course like top-N's (43,457, 10,836, 8,837, 465). It was stopped by hand during
+its fifth pass, after about 56 minutes, to leave the machine to the continuous-integration run before the session
+ended. The repair sessions, the fix stage, the final stage, the hand-off views' SPEF and Liberty steps and the
+sign-off run of top-T were not reached. The comparison with top-N is of one
 flow on two RTL versions and two partitions, and top-T's better figures after the hold sessions and at global route
 are not traced to a cause here.

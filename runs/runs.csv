@@ -66,3 +66,4 @@ octet-12,lane_octet,sign-off,all,0.128,,0.010,0,0,35153,5232.9,,SIGNOFF PASS at 
 top-T,deskew_station,placement,f32,0.021,0.000,0.021,,,,,,new top layout from an empty build on the RTL of commit 6cbadff and the octet-12 partition; ideal clocks; 59699 synthesized cells,runs/deskew_station_top_t.rst
 top-T,deskew_station,hold repair,f32,0.003,0.000,0.011,,,,,,after the clock tree and five hold sessions; 74 slew misses; top-N -0.179 at the same point,runs/deskew_station_top_t.rst
 top-T,deskew_station,global route,f32,-0.017,-0.13,-0.015,0,,,,,before repair -0.144 (TNS -19.15 ns); repair to +0.005 on its estimate; 0 overflow at 22.98% of 5.76 million tracks; top-N -0.085,runs/deskew_station_top_t.rst
+top-T,deskew_station,detailed route,,,,,,341,,,,stopped by hand in the fifth pass after 56 minutes; markers 39024 / 9235 / 7496 / 341,runs/deskew_station_top_t.rst

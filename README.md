@@ -34,8 +34,9 @@ the octet-09 partition; its figures below are kept for reference. top-T, a new l
 on the RTL of commit 6cbadff (the last change, d28b074, only stops an overrun from being raised by a settings
 change), on the octet-12 partition, was built by `make top-route` through global route in this session
 (runs/deskew_station_top_t.rst). Its global route has no overflow and reads f32 SS setup -17.3 ps (TNS -0.13 ns)
-and hold -14.9 ps after the route of the repaired nets, where top-N read -85.2 ps and -54.2 ps. Its detailed route,
-repair sessions, final stage and sign-off run have not been reached.
+and hold -14.9 ps after the route of the repaired nets, where top-N read -85.2 ps and -54.2 ps. Its detailed route
+went from 39,024 markers to 341 in four passes and was stopped by hand in the fifth, to leave the machine to the
+continuous-integration run; its repair sessions, final stage and sign-off run have not been reached.
 
 top-S's `signoff run --record` ended in SIGNOFF OPEN, every failing item on its pending row: setup -174.1 ps in f32 SS
 (285 endpoints, 22.57 ns in all), 33 slew misses at SS, worst 0.53 ns on a scan-enable net, and drop 4.73% / 3.54%.
@@ -73,14 +74,14 @@ typical-only timing view, so every timing figure that involves them is an estima
 | Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
 | Partition cells | plan 27,000 | 35,153 synthesized, 38,666 placed (octet-09: 34,975 and 38,648) | partition sign-off run and final database (octet-12) |
 | Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,537 synthesized, 71,331 placed (top-Q 71,136, top-L 70,966, top-N 70,787, top-O 70,734) | `make slvt-share` on top-S; top-Q and top-L sign-off runs; `make slvt-share` on top-N and top-O |
-| RTL coverage | 90% lines and branches | 100% lines, 99.1% branches (partition), 100% and 99.5% (top) | sign-off coverage (octet-09, top-L, top-N) |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 18 of 20; top 26 of 30, 18 of 20 | sign-off mutants (octet-09, top-L, top-N); survivors in doc/verification.rst |
+| RTL coverage | 90% lines and branches | partition 100% lines, 99.1% branches (223 of 223, 116 of 117); top 100% and 99.5% (906 of 906, 440 of 442) | sign-off coverage (octet-12; top at commit 6532840) |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30, 19 of 20; top 26 of 30, 17 of 20 (25 of 30 at commit 162fb41, before the `resets` check of 6532840) | sign-off mutants (octet-12; top at commits 162fb41 and 6532840); survivors in doc/verification.rst |
 | Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on octet-09, top-S, top-Q, top-L and top-N |
 | Control outputs after reset, four-state | none unknown | 0 of 9,850 samples (4,882 in f32, 4,968 in f16) | `make reset-xcheck` on the RTL of commit 4d196cf |
 
 Closed: specification, interface and review table; the reference model and its vectors (regenerated with gap-free
 training); the RTL at full size with the four mends; the testbench, whose 21 bench items pass under `signoff run
---only lock,design,bench` on both levels; coverage on both levels; three-mode constraints of both levels, which pass
+--only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode constraints of both levels, which pass
 `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-12); `make top-views`, whose abstract, netlist
 and f32 SDC steps ran on top-T's grid database (its SPEF and Liberty steps need a routed database and have not run).
 The Murphi models of the engine protocol pass, as last run before this change; they keep a lane locked through a
@@ -96,8 +97,8 @@ The top-L to top-Q results are in their run records.
 
 Open (each top item in signoff/pending with its figure, for top-S):
 
-- The top on the current RTL: top-T has reached global route; its detailed route, repair, final stage, hand-off
-  views and sign-off run remain. The pending rows still describe top-S.
+- The top on the current RTL: top-T has reached global route and four passes of detailed route; its detailed route
+  to the end, repair, final stage, hand-off views and sign-off run remain. The pending rows still describe top-S.
 - Top timing (top-S): setup -174.1 ps in f32 SS on 285 endpoints (22.57 ns in all), the worst inside the engine
   from `u_engine_pipeline.write_stage_port[3]` to `u_engine_pipeline.read_pointer[29]`; hold passes in every mode
   and corner. Each round of repair reaches positive setup on its estimates (top-Q's sessions +20.4 ps, top-S's steps
@@ -134,7 +135,8 @@ Open (each top item in signoff/pending with its figure, for top-S):
 - `make signoff` ran through only in two parts on one build folder, stopped once by hand and resumed; by its stage
   times it needs about eleven hours in one go, and about two and a half more with the fix stage's second round, more
   than one working session here. top-R and top-S were built stage by stage in scratch, from top-Q's sessions.
-- TOP_MUTANTS_LINE
+- The top's mutant draw catches 26 of 30, one above the bar, and one of its survivors (`port_lanes.sv:58`) is
+  equivalent but proved so only in some runs, so the result sits at the bar (doc/verification.rst).
 - The bench's `skew` run fails with `+seed=2` and `+seed=7` in its late-event section (port 11 pairs SKPs nine
   blocks apart), on the earlier RTL as well; the cause has not been analysed (doc/verification.rst).
 
