@@ -1,5 +1,8 @@
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# drivers and loads; a timing view leaves the driver to its user, since write_timing_model would count the
+# driving cell into every arc of the clock ports
+if {![info exists ::top_timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates, with the srams on their typical view alone
@@ -10,28 +13,39 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 
 source /opt/signoff/sdc.tcl
 
+# Each measurement of a clock's mean arrival walks every register's clock paths (about 4 s on the routed top), and
+# the ports below ask for the same few clocks about 130 times, so each clock is measured once a reading of the
+# constraints. Port delays do not move clock arrivals, so the answer is the same as measuring at every port.
+set ::port_reference_cache [dict create]
+proc port_reference {clock} {
+  if {![dict exists $::port_reference_cache $clock]} {
+    dict set ::port_reference_cache $clock [at_mean_arrival $clock]
+  }
+  return [dict get $::port_reference_cache $clock]
+}
+
 # pipe receive inputs, the phy abuts
 foreach octet {0 1 2 3} {
-  set outside [at_mean_arrival [lindex $pclk_clocks $octet]]
+  set outside [port_reference [lindex $pclk_clocks $octet]]
   set_input_delay {*}$outside -max [expr {0.4 * $pclk_period}] [get_ports pipe${octet}_rx_*]
   set_input_delay {*}$outside -min 0 [get_ports pipe${octet}_rx_*]
 }
 
 # link-layer bus
 set link_outputs [get_ports {ll_data* ll_seg_valid* ll_seg_port* ll_byte_en*}]
-set outside [at_mean_arrival $core_clock]
+set outside [port_reference $core_clock]
 set_output_delay {*}$outside -max [expr {0.5 * $core_period}] $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # ll_phase is a registered copy of the divider phase on the pll clock in both rates
-set outside [at_mean_arrival $phase_clock]
+set outside [port_reference $phase_clock]
 set_output_delay {*}$outside -max [expr {0.5 * $phase_period}] [get_ports ll_phase]
 set_output_delay {*}$outside -min 0 [get_ports ll_phase]
 
 # apb
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set outside [at_mean_arrival $apb_clock]
+set outside [port_reference $apb_clock]
 set_input_delay {*}$outside -max 4500 $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 4500 $apb_outputs
@@ -57,7 +71,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set period $pclk_period
     }
   }
-  set outside [at_mean_arrival $clock]
+  set outside [port_reference $clock]
   set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports "scan_out\[$chain\]"]

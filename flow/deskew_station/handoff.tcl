@@ -31,6 +31,7 @@ set corner $::env(TOP_CORNER)
 read_top_views [list $corner]
 set ::clock_tree_built 1
 set mode [expr {$view eq "model" ? "f32" : $::env(TOP_MODE)}]
+if {$view eq "model"} { set ::top_timing_view 1 }
 read_sdc constraints/deskew_station/$mode.sdc
 set_propagated_clock [all_clocks]
 
