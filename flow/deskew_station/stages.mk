@@ -22,13 +22,17 @@ TOP_SYNTH = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=4 \
 
 .PHONY: top-synth top-floorplan top-place
 
-# timing of a saved database in every mode at one corner
-top_reports = for mode in f32 f16 scan_shift; do \
-	  $(TOP_STAGE) $(1)_report_$${mode}_$(2) $(TOP_BUILD)/logs/$(1)_report_$${mode}_$(2).log \
-	    "$(TOP_BUILD)/reports/$(1)_$${mode}_$(2).txt" \
+# timing of a saved database in every mode at each corner named, the sessions side by side at two threads each
+TOP_REPORTER := openroad -exit -no_init -threads 2
+top_reports = pids=""; \
+	for corner in $(2); do for mode in f32 f16 scan_shift; do \
+	  $(TOP_STAGE) $(1)_report_$${mode}_$$corner $(TOP_BUILD)/logs/$(1)_report_$${mode}_$$corner.log \
+	    "$(TOP_BUILD)/reports/$(1)_$${mode}_$$corner.txt" \
 	    "$(TOP_BUILD)/$(1).odb flow/deskew_station/report.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
-	    env TOP_MODE=$$mode TOP_DB=$(1) TOP_CORNER=$(2) $(TOP_OPENROAD) flow/deskew_station/report.tcl || exit 1; \
-	done
+	    env TOP_MODE=$$mode TOP_DB=$(1) TOP_CORNER=$$corner $(TOP_REPORTER) flow/deskew_station/report.tcl & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 
 top-synth:
 	@$(TOP_STAGE) 1_synth $(TOP_BUILD)/logs/1_synth.log \
@@ -76,8 +80,7 @@ top-cts: top-place
 	  input=$$output; \
 	done; \
 	cp $$input $(TOP_BUILD)/5_hold.odb
-	@$(call top_reports,5_hold,SS)
-	@$(call top_reports,5_hold,FF)
+	@$(call top_reports,5_hold,SS FF)
 
 top-route: top-cts
 	@$(TOP_STAGE) 5_1_grt $(TOP_BUILD)/logs/5_1_grt.log \
@@ -207,8 +210,7 @@ top-final: top-fix
 	    GDS_ALLOW_EMPTY="fakeregfile.*" klayout -zz -rd design_name=deskew_station -rd in_def=$(TOP_BUILD)/6_final.def \
 	    -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
-	@$(call top_reports,6_final,SS)
-	@$(call top_reports,6_final,FF)
+	@$(call top_reports,6_final,SS FF)
 	@$(TOP_STAGE) 6_picture $(TOP_BUILD)/logs/6_picture.log \
 	  "doc/figures/deskew_station_routed.png" \
 	  "$(TOP_BUILD)/6_final.gds flow/deskew_station/picture_routed.py" \
@@ -218,21 +220,27 @@ top-final: top-fix
 # constraints of each mode as the timer resolved them
 TOP_HANDOFF_INPUTS = $(TOP_BUILD)/6_final.odb flow/deskew_station/handoff.tcl $(TOP_VIEWS)
 
+TOP_VIEWER := openroad -exit -no_init -threads 1
+
+# the nine views side by side, a thread each
 top-views: top-final
-	@$(TOP_STAGE) 7_abstract $(TOP_BUILD)/logs/7_abstract.log "$(TOP_BUILD)/handoff/deskew_station.lef" \
-	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=abstract $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
-	@$(TOP_STAGE) 7_netlist $(TOP_BUILD)/logs/7_netlist.log "$(TOP_BUILD)/handoff/deskew_station.v" \
-	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=netlist $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
-	@$(TOP_STAGE) 7_parasitics $(TOP_BUILD)/logs/7_parasitics.log "$(TOP_BUILD)/handoff/deskew_station.spef" \
-	  "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=parasitics $(TOP_OPENROAD) flow/deskew_station/handoff.tcl
-	@for view in SS:slow TT:typical FF:fast; do \
+	@pids=""; \
+	for view in abstract:deskew_station.lef netlist:deskew_station.v parasitics:deskew_station.spef; do \
+	  $(TOP_STAGE) 7_$${view%:*} $(TOP_BUILD)/logs/7_$${view%:*}.log "$(TOP_BUILD)/handoff/$${view#*:}" \
+	    "$(TOP_HANDOFF_INPUTS)" env TOP_HANDOFF=$${view%:*} $(TOP_VIEWER) flow/deskew_station/handoff.tcl & \
+	  pids="$$pids $$!"; \
+	done; \
+	for view in SS:slow TT:typical FF:fast; do \
 	  $(TOP_STAGE) 7_model_$${view%:*} $(TOP_BUILD)/logs/7_model_$${view%:*}.log \
 	    "$(TOP_BUILD)/handoff/deskew_station_$${view#*:}.lib" "$(TOP_HANDOFF_INPUTS)" \
-	    env TOP_HANDOFF=model TOP_CORNER=$${view%:*} $(TOP_OPENROAD) flow/deskew_station/handoff.tcl || exit 1; \
-	done
-	@for mode in f32 f16 scan_shift; do \
+	    env TOP_HANDOFF=model TOP_CORNER=$${view%:*} $(TOP_VIEWER) flow/deskew_station/handoff.tcl & \
+	  pids="$$pids $$!"; \
+	done; \
+	for mode in f32 f16 scan_shift; do \
 	  $(TOP_STAGE) 7_constraints_$$mode $(TOP_BUILD)/logs/7_constraints_$$mode.log \
 	    "$(TOP_BUILD)/handoff/deskew_station_$$mode.sdc" "$(TOP_HANDOFF_INPUTS)" \
-	    env TOP_HANDOFF=constraints TOP_MODE=$$mode TOP_CORNER=SS $(TOP_OPENROAD) flow/deskew_station/handoff.tcl || exit 1; \
-	done
+	    env TOP_HANDOFF=constraints TOP_MODE=$$mode TOP_CORNER=SS $(TOP_VIEWER) flow/deskew_station/handoff.tcl & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 	@cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/handoff/deskew_station.gds
