@@ -55,6 +55,8 @@ var
   timer: 0..TIMER_LIMIT-1;
   restart: boolean;
   restart_late: boolean;
+  configure: boolean;
+  configure_late: boolean;
   retrain: boolean;
   retrain_late: boolean;
 
@@ -96,7 +98,7 @@ end;
 
 function engine_idle(): boolean;
 begin
-  return !any_pending() & !restart & !retrain;
+  return !any_pending() & !restart & !configure & !retrain;
 end;
 
 function same_marker(tags: tags_t): boolean;
@@ -167,23 +169,54 @@ begin
   clear_lock();
 end;
 
+-- A framing error ends the lane's lock like any other loss. The errored block may have hidden an ordered set, so
+-- the lane's later words can be a block out of place.
+procedure lose_lock(l: lane_t);
+begin
+  clean := false;
+  block_lock[l] := false;
+  if pending[l].valid then
+    pending[l].tag.fresh := false;
+  end;
+  if reported[l] then
+    active.captured[l].fresh := false;
+  end;
+  if locked then
+    running[l].fresh := false;
+  end;
+  request_restart();
+end;
+
 -- engine pass for a restart request
 procedure restart_port();
 begin
-  switch active.state
-  case IDLE:
-  case ACQUIRING, LOCKED:
-    if active.errors < ERROR_LIMIT then
-      active.errors := active.errors + 1;
-    end;
-    active.state := ACQUIRING;
-  endswitch;
+  if active.state = IDLE then error "restart of an idle context"; end;
+  if active.errors < ERROR_LIMIT then
+    active.errors := active.errors + 1;
+  end;
+  active.state := ACQUIRING;
   active.acquire := ANY;
   clear_round();
   clear_lock();
   for l: lane_t do
     clear_event(l);
   end;
+  restart := false;
+  restart_late := false;
+end;
+
+-- engine pass for a settings change, which keeps the error count
+procedure configure_port();
+begin
+  active.state := ACQUIRING;
+  active.acquire := ANY;
+  clear_round();
+  clear_lock();
+  for l: lane_t do
+    clear_event(l);
+  end;
+  configure := false;
+  configure_late := false;
   restart := false;
   restart_late := false;
 end;
@@ -213,8 +246,7 @@ var
 begin
   switch active.state
   case IDLE:
-    if any_reported() then error "reported lane on an idle port"; end;
-    if locked then error "locked flag on an idle port"; end;
+    error "events on an idle context";
   case ACQUIRING:
     if locked then error "locked flag on an acquiring port"; end;
   case LOCKED:
@@ -244,9 +276,6 @@ begin
     for l: lane_t do
       clear_event(l);
     end;
-    if active.state = IDLE then
-      active.state := ACQUIRING;
-    end;
     if all_reported() then
       switch active.state
       case ACQUIRING:
@@ -266,8 +295,6 @@ begin
         else
           restart_port();
         end;
-      else
-        error "acquisition completed on an idle port";
       endswitch;
     else
       active.acquire := kind;
@@ -283,7 +310,8 @@ begin
   end;
 end;
 
-startstate "reset and init"
+-- the port has just been enabled after reset, and its settings change is pending
+startstate "reset, init and port enable"
 begin
   for l: lane_t do
     clear_event(l);
@@ -297,6 +325,8 @@ begin
   timer := 0;
   restart := false;
   restart_late := false;
+  configure := true;
+  configure_late := false;
   retrain := false;
   retrain_late := false;
 
@@ -362,49 +392,22 @@ ruleset l: lane_t do
     finish_lane(l);
   end;
 
-  -- an errored block may have been the first marker of the run
+  -- a framing error on a marker block, which may have been the first marker of the run
   rule "lost marker"
     phase = RUN & block_lock[l] & position[l] < run_length
   ==>
   begin
-    clean := false;
-    if !locked then
-      request_restart();
-    end;
-    armed[l] := false;
     position[l] := position[l] + 1;
+    lose_lock(l);
     finish_lane(l);
   end;
 
-  rule "framing error in data"
-    block_lock[l]
-  ==>
-  begin
-    clean := false;
-    if !locked then
-      request_restart();
-    end;
-    if phase = RUN then
-      armed[l] := false;
-    end;
-  end;
-
+  -- a framing error in a data block, a SKP without end symbol, a FIFO gap or electrical idle
   rule "block lock lost"
     block_lock[l]
   ==>
   begin
-    clean := false;
-    block_lock[l] := false;
-    if pending[l].valid then
-      pending[l].tag.fresh := false;
-    end;
-    if reported[l] then
-      active.captured[l].fresh := false;
-    end;
-    if locked then
-      running[l].fresh := false;
-    end;
-    request_restart();
+    lose_lock(l);
   end;
 
   rule "marker missed without block lock"
@@ -446,6 +449,18 @@ begin
   retrain := true;
 end;
 
+-- a PORT_CFG write that changes the reversal, which also cancels a retrain that has not run
+rule "settings change"
+  true
+==>
+begin
+  clean := false;
+  configure := true;
+  clear_lock();
+  retrain := false;
+  retrain_late := false;
+end;
+
 ruleset value: 0..ERROR_LIMIT do
 rule "shadow write"
   !retrain & shadow_errors != value
@@ -462,6 +477,8 @@ rule "engine pass"
 begin
   if retrain then
     retrain_port();
+  elsif configure then
+    configure_port();
   elsif restart then
     restart_port();
   else
@@ -472,7 +489,7 @@ end;
 -- one tick is at least the engine's worst delay
 rule "tick"
   (phase = RUN | timer_running()) &
-  !restart_late & !retrain_late &
+  !restart_late & !configure_late & !retrain_late &
   forall l: lane_t do !pending[l].late endforall
 ==>
 begin
@@ -490,6 +507,7 @@ begin
     end;
   end;
   restart_late := restart;
+  configure_late := configure;
   retrain_late := retrain;
   -- skew beyond the specification is allowed, but the run is then not clean
   if phase = RUN & window <= SKEW_LIMIT then
@@ -532,3 +550,4 @@ cover "timer expiry while locked" locked & timer_running() & timer = TIMER_LIMIT
 cover "overrun" exists l: lane_t do pending[l].valid & phase = RUN & position[l] < run_length & armed[l] endexists;
 cover "second report" exists l: lane_t do pending[l].valid & reported[l] endexists;
 cover "saturated error count" active.errors = ERROR_LIMIT;
+cover "settings change during a round" configure & any_reported();
