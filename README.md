@@ -84,8 +84,8 @@ training); the RTL at full size with the four mends; the testbench, whose 21 ben
 --only lock,design,bench` on both levels; coverage and mutants on both levels; three-mode constraints of both levels, which pass
 `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-12); `make top-views`, whose abstract, netlist
 and f32 SDC steps ran on top-T's grid database (its SPEF and Liberty steps need a routed database and have not run).
-The Murphi models of the engine protocol pass, as last run before this change; they keep a lane locked through a
-framing error, which the design no longer does, and were not run again. The project's own checks each fail on a bad
+The Murphi models of the engine protocol follow the current RTL, in which a framing error ends the lane's lock, and
+pass `make model` (5.3 and 1.1 million states in 72 s and 31 s). The project's own checks each fail on a bad
 input (`make own-checks-selftest`, doc/verification.rst).
 
 On top-S, the last top layout with a sign-off run (earlier RTL), 26 sign-off checks pass, among them routing, LVS,
