@@ -121,4 +121,7 @@ A shadow write that follows a RETRAIN of the    the write waits until the retrai
 same port before the retrain has run            copy holds the shadow from before the write
 Two APB writes to RETRAIN of one port before    they may merge into one retrain, with the same result
 the first retrain has run
+A PORT_CFG write that changes the settings of   the retrain is cancelled, runs before the settings change or is lost,
+a port while a RETRAIN of that port is          depending on how far the engine has taken it, so RETRAIN must be
+pending                                         written again after the PORT_CFG write completes if it is still needed
 =============================================== ==================================================================

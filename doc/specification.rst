@@ -365,9 +365,19 @@ A restart clears the locked flag at the end of the cycle in which the engine see
 further word after that cycle. An overrun and a change of settings stop the reads in that cycle as well (Read
 schedule). It clears the
 reported flags and drops the events taken in its slot. Events that arrive later stay pending. The state becomes
-acquiring and the error count is updated in the port's next slot. A port that is not active drops its lanes' events,
-its state is idle, and a restart leaves it idle without counting an error. A change of a port's settings is served
-by a slot that writes the idle or acquiring state, keeps the error count and clears the flags.
+acquiring and the error count is updated in the port's next slot. A port that is not active is idle, and a restart
+leaves it idle without counting an error.
+
+A change of a port's settings is served by a settings slot, which writes the idle or acquiring state and keeps the
+error count. A slot of the port that is at S0 or S1 when the settings change serves the change itself at S2, unless
+it is a retrain, and a slot at S2 in that cycle is dropped, since it took its lanes under the old settings. The
+settings slot drops the events it took at S0 and clears the reported flags of the lanes that the port covers at S1.
+A lane that the port no longer covers therefore keeps its pending event and reported flag, and so does every lane
+of a port that is disabled. A lane in no active port stores no new event. When the port is enabled again, or
+another port is made active over the lane, that port's settings slot clears them before any slot can count them.
+
+A settings change cancels a retrain of the port that has not been selected. A retrain slot at S0 or S1 completes
+and the settings slot follows it, but a retrain slot at S2 is dropped, and that retrain is lost.
 
 A lane holds one pending event. A marker that reaches a lane whose event is still pending is an overrun and
 restarts the port. An active port restarts when one of its lanes loses block lock, a locked port when a lane holds
@@ -376,20 +386,26 @@ more than 32 unread words, and a port that is not locked on a framing error on o
 Acquisition timer
 ~~~~~~~~~~~~~~~~~
 
-Each port has a timer in flops. It runs while the port has a pending event or a reported flag and not every lane
-has reported, and it counts every core cycle. When it reaches 40 cycles the port's reported flags and pending
-events are cleared at once, so that no later report can complete a set with a pointer from another marker. A locked
-port then restarts acquisition, since one of its lanes has lost a marker. An expiry that falls while the port is in
-the pipeline takes effect in the cycle after its write.
+Each port has a timer in flops, which counts core cycles up to 40. It counts in every cycle in which the port has a
+pending event or a reported flag or a slot in the pipeline, since the events that a slot has taken are neither
+pending nor reported until its write-back. In any other cycle it is cleared. A port whose count has reached 40 is
+not selected, and once the port has left the pipeline its reported flags and pending events are cleared at once, so
+that no later report can complete a set with a pointer from another marker. A locked port then restarts
+acquisition, since one of its lanes has lost a marker. The count is cleared with the expiry.
+
+The count is not cleared while a slot of the port is in the pipeline, so a round whose first event arrives during a
+slot does not start from zero. After a slot with no round open, such as a restart, settings or retrain slot, the
+round starts up to 2 cycles into its count. A round that opens during a slot that ends an open round keeps that
+round's count instead. It can then expire before its last lane reports, and the port acquires on a later run.
 
 The limit follows from the buffer. A lane at 32 GT/s writes one word every two cycles, so its 32 words last 64
 cycles. From the earliest lane's marker, the last report must be loaded before the earliest lane's marker word is
 overwritten. The engine's worst delay from an event to its slot is 16 cycles of round robin, 3 of pipeline and up to
 4 in which an APB context access holds the engine, 23 cycles in all. The timer and that delay must fit in the 64
-cycles (40 + 23 = 63), and the timer must exceed the skew plus the delay, so a port tolerates about 17 core cycles of
-lane-to-lane skew. That is above the skew that PCIe allows between the lanes of a link. Runs of one marker type must
-also lie further apart than the timer and the delay, which the EIEOS of training (one every 33 blocks) and the SKP
-of a data stream do.
+cycles (40 + 23 = 63). The timer must also exceed the skew plus the delay plus the 2 cycles by which a round can
+start into its count, so a port tolerates about 15 core cycles of lane-to-lane skew (40 - 23 - 2). That is above
+the skew that PCIe allows between the lanes of a link. Runs of one marker type must also lie further apart than the
+timer and the delay, which the EIEOS of training (one every 33 blocks) and the SKP of a data stream do.
 
 Context RAM ports
 ~~~~~~~~~~~~~~~~~
