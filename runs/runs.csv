@@ -67,3 +67,5 @@ top-T,deskew_station,placement,f32,0.021,0.000,0.021,,,,,,new top layout from an
 top-T,deskew_station,hold repair,f32,0.003,0.000,0.011,,,,,,after the clock tree and five hold sessions; 74 slew misses; top-N -0.179 at the same point,runs/deskew_station_top_t.rst
 top-T,deskew_station,global route,f32,-0.017,-0.13,-0.015,0,,,,,before repair -0.144 (TNS -19.15 ns); repair to +0.005 on its estimate; 0 overflow at 22.98% of 5.76 million tracks; top-N -0.085,runs/deskew_station_top_t.rst
 top-T,deskew_station,detailed route,,,,,,341,,,,stopped by hand in the fifth pass after 56 minutes; markers 39024 / 9235 / 7496 / 341,runs/deskew_station_top_t.rst
+top-U,deskew_station,global route,f32,0.001,0.00,-0.032,0,,,,,before repair -0.230 (TNS -23.29 ns); 0 overflow at 22.91% of 5.76 million tracks; top-T -0.017,runs/deskew_station_top_u.rst
+top-U,deskew_station,detailed route,,,,,,0,,,,4896 s at ten threads; 769553 um and 902674 vias; f32 SS session read -0.074 setup and -0.041 hold on the routed wires,runs/deskew_station_top_u.rst

@@ -13,8 +13,8 @@ the clock root. It is signed off in three modes: f32, f16 and scan_shift.
 ## Status
 
 The partition `lane_octet` is signed off: its `signoff run --record` ends in SIGNOFF PASS on the octet-12 layout at
-commit 162fb41 (runs/octet-12-framing-and-search.rst), laid out from an empty build by `make octet-views` with the
-RTL of the mends below.
+commit 162fb41 (runs/octet-12-framing-and-search.rst), and again at commit fdffb1d on the same layout rebuilt from an
+empty build, with every figure equal (runs/deskew_station_top_u.rst).
 
 The RTL changed at commits 7cced45, 6cbadff and d28b074, after it had been frozen at ef4f89e, to mend four faults
 that new testbench runs showed (doc/verification.rst lists the runs, each of which failed before its mend):
@@ -30,13 +30,13 @@ The engine's assertion that no port is locked while a restart is pending is back
 
 The top `deskew_station` is not signed off, and it has not yet been laid out to a final database with the current
 RTL. Its latest sign-off record, top-S (runs/deskew_station_top_s.rst), is of the RTL before these commits and of
-the octet-09 partition; its figures below are kept for reference. top-T, a new layout of the top from an empty build
-on the RTL of commit 6cbadff (the last change, d28b074, only stops an overrun from being raised by a settings
-change), on the octet-12 partition, was built by `make top-route` through global route in this session
-(runs/deskew_station_top_t.rst). Its global route has no overflow and reads f32 SS setup -17.3 ps (TNS -0.13 ns)
-and hold -14.9 ps after the route of the repaired nets, where top-N read -85.2 ps and -54.2 ps. Its detailed route
-went from 39,024 markers to 341 in four passes and was stopped by hand in the fifth, to leave the machine to the
-continuous-integration run; its repair sessions, final stage and sign-off run have not been reached.
+the octet-09 partition; its figures below are kept for reference. top-U, built by `make top-views` from an empty
+build on the RTL and flow of commit fdffb1d (runs/deskew_station_top_u.rst), reached f32 SS setup +0.9 ps and hold
+-32.5 ps after the global route's repair, with no overflow, and a detailed route with no marker. On the routed wires
+its f32 SS repair session read setup -73.6 ps and 1,658 slew or capacitance misses, and the seven sessions added
+1,417 cells. The route after them was stopped when the session's time ran out, so its final stage, hand-off views and
+sign-off run have not been reached. top-T (runs/deskew_station_top_t.rst) is the earlier attempt on the RTL of
+commit 6cbadff.
 
 top-S's `signoff run --record` ended in SIGNOFF OPEN, every failing item on its pending row: setup -174.1 ps in f32 SS
 (285 endpoints, 22.57 ns in all), 33 slew misses at SS, worst 0.53 ns on a scan-enable net, and drop 4.73% / 3.54%.
@@ -47,8 +47,9 @@ Its steps had reached +21.8 ps of setup on their estimates, and the route then t
 at 1.9 times their pin spread. top-Q, which routes every signal net again, read -100.4 ps with no opens, and its flow
 is still the committed default of the fix stage.
 
-`make signoff` has not run through in one go: by the stage times of top-N and top-T it needs about eleven hours
-with the fix stage's second round, more than one working session here.
+`make signoff` has not run through in one go: by the stage times of octet-12 and top-U (about two and a half hours
+for the partition and four for the top up to its repair sessions) it needs about nine hours, more than one working
+session here.
 
 Top figures below come from top-S unless the row says otherwise, with earlier runs beside them. The SRAMs have a
 typical-only timing view, so every timing figure that involves them is an estimate.
@@ -97,8 +98,12 @@ The top-L to top-Q results are in their run records.
 
 Open (each top item in signoff/pending with its figure, for top-S):
 
-- The top on the current RTL: top-T has reached global route and four passes of detailed route; its detailed route
-  to the end, repair, final stage, hand-off views and sign-off run remain. The pending rows still describe top-S.
+- The top on the current RTL: top-U has reached the repair sessions after its detailed route; the route after
+  them, the final stage, the hand-off views and the sign-off run remain. The pending rows still describe top-S.
+- A PORT_CFG write that widens a port which stays active, landing while a slot of that port is at S1, can let the
+  port lock on a stale marker, with misaligned bytes delivered with their enables high until the next check. It was
+  found in a directed simulation of the engine alone, no bench run covers it, and the RTL is not mended
+  (doc/verification.rst).
 - Top timing (top-S): setup -174.1 ps in f32 SS on 285 endpoints (22.57 ns in all), the worst inside the engine
   from `u_engine_pipeline.write_stage_port[3]` to `u_engine_pipeline.read_pointer[29]`; hold passes in every mode
   and corner. Each round of repair reaches positive setup on its estimates (top-Q's sessions +20.4 ps, top-S's steps
