@@ -160,10 +160,15 @@ different block on purpose (the ``markers`` run's faults) is not checked for pos
 on the clock phases, and seed 1 hits four stalls over the two sweeps. The PORT_CFG check covers one x8 port in the
 lower half, and it accepts rows of the old setting for 30 cycles after the write.
 
-The ``skew`` section of a late event behind a restart slot fails with ``+seed=2`` and ``+seed=7`` (lag 160, late
-32): port 11 pairs lane 22's first SKP with lane 23's SKP nine blocks later, which the acquisition timer should
-prevent. It fails the same way with the earlier bench and RTL. The cause has not been analysed, so a fault of the
-engine is not ruled out.
+The ``skew`` section of a late event behind a restart slot fails with ``+seed=2``, ``+seed=7`` and ``+seed=8`` (lag
+160, late 32): port 11 pairs lane 22's first SKP with lane 23's SKP nine blocks later and delivers two wrong rows
+before its timer restarts it. The section replaces lane 23's first SKP with a TS1 of 130 bits, while lane 22 sends
+a SKP whose length the lane model draws between 66 and 194 bits, so lane 23 runs between 32 bits ahead of lane 22
+and 96 bits behind it instead of exactly ``late`` bits behind. With lane 23 ahead, its second SKP reports 36 cycles
+after lane 22's first, inside the 40-cycle timer, and the engine completes the set as the specification says, since
+SKPs nine blocks apart break its rule that runs of one marker type lie further apart than the timer and the delay.
+The fault is the stimulus's. Giving both lanes SKPs of 16 symbols made the section pass with seeds 1 to 10 and
+still fail with a timer that never expires, but that change is not yet in the bench.
 
 A PORT_CFG write that widens a port which stays active, landing while a slot of that port is at S1, can let the
 port lock on a stale marker. The slot took its events under the old width at S0 and clears the reported flags under

@@ -142,8 +142,9 @@ Open (each top item in signoff/pending with its figure, for top-S):
   than one working session here. top-R and top-S were built stage by stage in scratch, from top-Q's sessions.
 - The top's mutant draw catches 26 of 30, one above the bar, and one of its survivors (`port_lanes.sv:58`) is
   equivalent but proved so only in some runs, so the result sits at the bar (doc/verification.rst).
-- The bench's `skew` run fails with `+seed=2` and `+seed=7` in its late-event section (port 11 pairs SKPs nine
-  blocks apart), on the earlier RTL as well; the cause has not been analysed (doc/verification.rst).
+- The bench's `skew` run fails with `+seed=2`, `+seed=7` and `+seed=8` in its late-event section (port 11 pairs SKPs
+  nine blocks apart). The cause is the section's stimulus, not the engine, and the bench is not yet mended
+  (doc/verification.rst).
 
 ## Documents
 
