@@ -82,6 +82,7 @@ module engine_pipeline (
   logic [15:0][4:0]  merge_pointer;
   logic [5:0]        merge_fields0;
   logic [5:0]        merge_fields1;
+  logic              merge_changed;
   logic              merge_live;
   logic              merge_half;
   logic [15:0]       merge_onehot;
@@ -196,9 +197,14 @@ module engine_pipeline (
   assign apb_word0 = {merge_fields0, merge_pointer[7:0]};
   assign apb_word1 = {merge_fields1, merge_pointer[15:8]};
 
-  // A settings change drops the pass in its write stage, because that pass took its lanes from the old
-  // settings. The restart that the change requests is served by a later pass.
-  assign merge_live = merge_valid & ~port_restart[merge_port];
+  // A settings change drops the pass in its write stage, and a pass other than a retrain in its order stage, because
+  // such a pass took its lanes and events under the old settings at S0. The restart that the change requests is
+  // served by a later pass, which takes the events of every lane that the port covers under the new settings.
+  always_ff @(posedge clk) begin
+    merge_changed <= port_restart[read_port] & ~read_retrain;
+  end
+
+  assign merge_live = merge_valid & ~port_restart[merge_port] & ~merge_changed;
   assign merge_half = merge_port[3];
   assign merge_onehot = merge_live ? 16'(1) << merge_port : 16'd0;
 
