@@ -452,10 +452,11 @@ reaches core_clk through a two-flop synchronizer. In f16 that is a crossing from
 the constraints bound it by one core period of data delay with no hold check, as every other crossing.
 
 In f16 the link layer must capture ``ll_`` on the rising edges of ``core_div2``. The station gives the phase at the
-boundary: ``ll_phase`` is a registered copy of the divider, launched by ``core_pll``, and is high in the
-``core_pll`` cycle that ends with a rising edge of ``core_div2``. ``ll_phase`` is low while ``core_rst_n`` is
-asserted and alternates from the fourth ``core_pll`` cycle after it rises. A link layer that runs from the same PLL
-samples it to align its own divider. In f32 the bus is launched by ``core_pll`` and ``ll_phase`` can be ignored.
+boundary: ``ll_phase`` is a registered copy of the divider, launched by ``core_pll``, and is high in the ``core_pll``
+cycle that ends with a rising edge of ``core_div2``. ``ll_phase`` is low from the second ``core_pll`` cycle after
+``core_rst_n`` falls and alternates from the fourth ``core_pll`` cycle after it rises. A link layer that runs from the
+same PLL samples it to align its own divider. In f32 the bus is launched by ``core_pll`` and ``ll_phase`` can be
+ignored.
 
 ``ctl_rate_f16`` may change only while every port is down and every lane is in electrical idle. The switch to the new
 clock takes effect within eight ``core_pll`` cycles, without a short pulse.
