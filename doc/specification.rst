@@ -369,12 +369,13 @@ acquiring and the error count is updated in the port's next slot. A port that is
 leaves it idle without counting an error.
 
 A change of a port's settings is served by a settings slot, which writes the idle or acquiring state and keeps the
-error count. A slot of the port that is at S0 or S1 when the settings change serves the change itself at S2, unless
-it is a retrain, and a slot at S2 in that cycle is dropped, since it took its lanes under the old settings. The
-settings slot drops the events it took at S0 and clears the reported flags of the lanes that the port covers at S1.
-A lane that the port no longer covers therefore keeps its pending event and reported flag, and so does every lane
-of a port that is disabled. A lane in no active port stores no new event. When the port is enabled again, or
-another port is made active over the lane, that port's settings slot clears them before any slot can count them.
+error count. A slot of the port that is at S0 when the settings change serves the change itself at S2, unless it is a
+retrain. A slot at S2 in that cycle is dropped, and so is a slot at S1 other than a retrain, since either took its
+lanes and events under the old settings. The settings slot thus takes the events of every lane that the port covers
+under the new settings at S0, drops them, and clears the reported flags of those lanes. A lane that the port no longer
+covers keeps its pending event and reported flag, and so does every lane of a port that is disabled. A lane in no
+active port stores no new event. When the port is enabled again, or another port is made active over the lane, that
+port's settings slot clears them before any slot can count them.
 
 A settings change cancels a retrain of the port that has not been selected. A retrain slot at S0 or S1 completes
 and the settings slot follows it, but a retrain slot at S2 is dropped, and that retrain is lost.
