@@ -2,6 +2,7 @@ const
   PORTS: 1;
   OTHER_REQUESTERS: 1;
   LANES: 2;
+  NARROW_LANES: 1;
   ENTRIES: 2;
   POINTERS: 2;
   ERROR_LIMIT: 1;
@@ -44,10 +45,12 @@ type
     errors: errors_t;
   end;
 
+  -- stale is a ghost: the event arrived before the port's latest settings change
   event_t: record
     valid: boolean;
     kind: marker_t;
     pointer: pointer_t;
+    stale: boolean;
   end;
 
   events_t: array [lane_t] of event_t;
@@ -65,7 +68,8 @@ type
   stage2_t: record
     valid: boolean;
     requester: requester_t;
-    covered: boolean;
+    dropped: boolean;
+    covered: flags_t;
     events: events_t;
     retrain: boolean;
     source: errors_t;
@@ -75,6 +79,7 @@ type
 
   port_flops_t: record
     active: boolean;
+    wide: boolean;
     pending: events_t;
     reported: flags_t;
     running: pointers_t;
@@ -111,6 +116,7 @@ type
     marker: marker_t;
     pointer: pointer_t;
     enable: boolean;
+    wide: boolean;
     other: other_t;
     apb: apb_kind_t;
     entry: entry_t;
@@ -144,9 +150,15 @@ begin
   return PORTS + p;
 end;
 
+-- lanes below NARROW_LANES stay in the port, the others join it only while it is wide
+function covers(p: port_t; l: lane_t): boolean;
+begin
+  return port[p].active & (l < NARROW_LANES | port[p].wide);
+end;
+
 function any_pending(p: port_t): boolean;
 begin
-  return exists l: lane_t do port[p].pending[l].valid endexists;
+  return exists l: lane_t do covers(p, l) & port[p].pending[l].valid endexists;
 end;
 
 function is_port(r: requester_t): boolean;
@@ -162,8 +174,7 @@ end;
 -- the round is open while a lane of an active port has a pending event or a reported flag
 function started(p: port_t): boolean;
 begin
-  return port[p].active &
-    exists l: lane_t do port[p].pending[l].valid | port[p].reported[l] endexists;
+  return exists l: lane_t do covers(p, l) & (port[p].pending[l].valid | port[p].reported[l]) endexists;
 end;
 
 function due(p: port_t): boolean;
@@ -202,12 +213,30 @@ begin
   return (a + POINTERS - b) % POINTERS;
 end;
 
+procedure clear_event(var event: event_t);
+begin
+  event.valid := false;
+  undefine event.kind;
+  undefine event.pointer;
+  undefine event.stale;
+end;
+
 procedure clear_events(var events: events_t);
 begin
   for l: lane_t do
-    events[l].valid := false;
-    undefine events[l].kind;
-    undefine events[l].pointer;
+    clear_event(events[l]);
+  end;
+end;
+
+-- an event from before a settings change must never be counted, so its pointer is dropped from the state
+procedure make_stale(var events: events_t);
+begin
+  for l: lane_t do
+    if events[l].valid then
+      events[l].stale := true;
+      undefine events[l].kind;
+      undefine events[l].pointer;
+    end;
   end;
 end;
 
@@ -224,6 +253,7 @@ procedure clear_stage2();
 begin
   stage2.valid := false;
   undefine stage2.requester;
+  undefine stage2.dropped;
   undefine stage2.covered;
   clear_events(stage2.events);
   undefine stage2.retrain;
@@ -251,6 +281,7 @@ begin
   init_count := 0;
   for p: port_t do
     port[p].active := false;
+    port[p].wide := false;
     clear_events(port[p].pending);
     for l: lane_t do
       port[p].reported[l] := false;
@@ -283,6 +314,7 @@ procedure merge(p: port_t; var write: boolean; var word0: word0_t; var word1: wo
                 var clear_restart: boolean; var clear_configure: boolean; var load: pointers_t);
 var
   any_event: boolean;
+  reported: flags_t;
   kind: acquire_t;
   fail: boolean;
   merged: pointers_t;
@@ -344,13 +376,22 @@ begin
     endswitch;
   end;
 
+  -- events from before the settings change belong to the settings slot
+  if !port[p].restart then
+    assert forall l: lane_t do !(stage2.events[l].valid & stage2.events[l].stale) endforall
+      "pass counts an event from before the settings change";
+  end;
+
   -- the acquire type counts only while a lane has reported
+  for l: lane_t do
+    reported[l] := stage2.covered[l] & port[p].reported[l];
+  end;
   fail := false;
-  kind := none(port[p].reported) ? ANY : word0.acquire;
+  kind := none(reported) ? ANY : word0.acquire;
   merged := word0.captured;
   for l: lane_t do
     if stage2.events[l].valid then
-      if port[p].reported[l] then
+      if reported[l] then
         fail := true;
       elsif kind != ANY & kind != stage2.events[l].kind then
         fail := true;
@@ -360,9 +401,10 @@ begin
       merged[l] := stage2.events[l].pointer;
     end;
   end;
-  complete := forall l: lane_t do port[p].reported[l] | stage2.events[l].valid endforall;
+  complete := forall l: lane_t do !stage2.covered[l] | reported[l] | stage2.events[l].valid endforall;
   if complete & word0.state = LOCKED & !port[p].restart & !fail then
     fail := exists l: lane_t do
+      stage2.covered[l] &
       difference(merged[l], merged[0]) != difference(port[p].running[l], port[p].running[0])
     endexists;
   end;
@@ -401,9 +443,13 @@ begin
 
   -- the last lanes' pointers come from the events, not from the RAM
   if word0.state != LOCKED then
-    cover "lock completed by a later pass" exists l: lane_t do !stage2.events[l].valid endexists;
+    cover "lock completed by a later pass" exists l: lane_t do stage2.covered[l] & !stage2.events[l].valid endexists;
     lock := true;
-    load := merged;
+    for l: lane_t do
+      if stage2.covered[l] then
+        load[l] := merged[l];
+      end;
+    end;
   end;
   word0.state := LOCKED;
   undefine word0.acquire;
@@ -451,7 +497,6 @@ var
   next_stage1: stage1_t;
   next_stage2: stage2_t;
   granted: array [port_t] of boolean;
-  taken: array [port_t] of boolean;
   cause: array [port_t] of boolean;
   lock: array [port_t] of boolean;
   unlock: array [port_t] of boolean;
@@ -467,7 +512,18 @@ begin
     changed[p] := input.kind = SETTINGS_CHANGE & input.port = p;
     at_limit[p] := input.kind = LANE_LIMIT & input.port = p;
     if changed[p] then
+      cover "settings change adds a lane with a stale event while a pass is at S1"
+        stage1.valid & stage1.requester = p & !stage1.retrain & input.enable &
+        exists l: lane_t do !covers(p, l) & (l < NARROW_LANES | input.wide) & port[p].pending[l].valid endexists;
       port[p].active := input.enable;
+      port[p].wide := input.wide;
+      make_stale(port[p].pending);
+      if stage1.valid & stage1.requester = p then
+        make_stale(stage1.events);
+      end;
+      if stage2.valid & stage2.requester = p then
+        make_stale(stage2.events);
+      end;
     end;
   end;
 
@@ -511,13 +567,15 @@ begin
     end;
   end;
 
-  -- S2, dropped when the port's settings change in this cycle
+  -- S2, dropped when the port's settings change in this cycle or changed at its S1
   merged := false;
   undefine merged_port;
   pass_write := false;
   if stage2.valid & is_port(stage2.requester) then
     if changed[stage2.requester] then
-      cover "settings change drops a pass" true;
+      cover "settings change drops a pass at S2" true;
+    elsif stage2.dropped then
+      cover "settings change drops a pass at S1" true;
     else
       merged := true;
       merged_port := stage2.requester;
@@ -595,24 +653,36 @@ begin
     ram1[write_address] := word1;
   end;
 
-  -- S1: the events of lanes outside the port by this cycle's settings are dropped
+  -- S1: the events of lanes outside the port by this cycle's settings are dropped. A settings change in this
+  -- cycle drops the whole pass unless it is a retrain, because the pass took its events under the old settings.
   undefine next_stage2;
   next_stage2.valid := false;
   clear_events(next_stage2.events);
   if stage1.valid then
     next_stage2.valid := true;
     next_stage2.requester := stage1.requester;
-    next_stage2.retrain := stage1.retrain;
-    if is_port(stage1.requester) then
-      next_stage2.covered := port[stage1.requester].active;
-      if port[stage1.requester].active & !stage1.retrain then
-        next_stage2.events := stage1.events;
+    if !is_port(stage1.requester) then
+      next_stage2.retrain := false;
+    else
+      next_stage2.dropped := changed[stage1.requester] & !stage1.retrain;
+      if stage1.retrain & changed[stage1.requester] then
+        cover "retrain at S1 outlasts a settings change" true;
       end;
-      if stage1.retrain then
-        next_stage2.source := stage1.source;
+      -- a dropped pass only holds the write stage
+      if !next_stage2.dropped then
+        next_stage2.retrain := stage1.retrain;
+        for l: lane_t do
+          next_stage2.covered[l] := covers(stage1.requester, l);
+          if next_stage2.covered[l] & !stage1.retrain then
+            next_stage2.events[l] := stage1.events[l];
+          end;
+        end;
+        if stage1.retrain then
+          next_stage2.source := stage1.source;
+        end;
+        next_stage2.word0 := rdata0;
+        next_stage2.word1 := rdata1;
       end;
-      next_stage2.word0 := rdata0;
-      next_stage2.word1 := rdata1;
     end;
   end;
 
@@ -622,7 +692,6 @@ begin
   clear_events(next_stage1.events);
   for p: port_t do
     granted[p] := false;
-    taken[p] := false;
   end;
   if selecting then
     next_stage1.valid := true;
@@ -631,12 +700,9 @@ begin
       next_stage1.retrain := false;
       others[selected] := false;
     else
-      -- a port that is not active takes no events, so they stay in their flops
+      -- every lane's event goes to S1, but only the lanes the port covers now give theirs up
       granted[selected] := true;
-      taken[selected] := port[selected].active;
-      if taken[selected] then
-        next_stage1.events := port[selected].pending;
-      end;
+      next_stage1.events := port[selected].pending;
       next_stage1.retrain := port[selected].retrain;
       if port[selected].retrain then
         next_stage1.source := retrain_source[selected];
@@ -673,16 +739,19 @@ begin
     lock[p] := merged & merged_port = p & pass_lock;
     unlock[p] := merged & merged_port = p & pass_unlock;
 
-    if taken[p] | expire[p] then
-      clear_events(port[p].pending);
+    for l: lane_t do
+      if (granted[p] | expire[p]) & covers(p, l) then
+        clear_event(port[p].pending[l]);
+      end;
     end;
-    if input.kind = MARKER & input.port = p & port[p].active then
+    if input.kind = MARKER & input.port = p & covers(p, input.lane) then
       if port[p].pending[input.lane].valid then
         cause[p] := true;
       else
         port[p].pending[input.lane].valid := true;
         port[p].pending[input.lane].kind := input.marker;
         port[p].pending[input.lane].pointer := input.pointer;
+        port[p].pending[input.lane].stale := false;
       end;
     end;
     if input.kind = RESTART_CAUSE & input.port = p then
@@ -690,14 +759,12 @@ begin
     end;
 
     -- flag updates reach only the lanes the port covered at S1
-    if merged & merged_port = p & stage2.covered then
+    if merged & merged_port = p then
       for l: lane_t do
-        if pass_report[l] then
+        if stage2.covered[l] & pass_report[l] then
           port[p].reported[l] := true;
         end;
-      end;
-      if pass_unreport then
-        for l: lane_t do
+        if stage2.covered[l] & pass_unreport then
           port[p].reported[l] := false;
         end;
       end;
@@ -710,8 +777,8 @@ begin
         port[p].configure := false;
       end;
     end;
-    if expire[p] then
-      for l: lane_t do
+    for l: lane_t do
+      if expire[p] & covers(p, l) then
         port[p].reported[l] := false;
       end;
     end;
@@ -834,10 +901,10 @@ begin
   cycle(input);
 end;
 
--- SKP markers only, and lane 0 carries the reference pointer
+-- SKP markers only, on lanes the port covers, and lane 0 carries the reference pointer
 ruleset p: port_t; l: lane_t; pointer: pointer_t do
 rule "marker"
-  l = 0 -> pointer = 0
+  covers(p, l) & (l = 0 -> pointer = 0)
 ==>
 var
   input: input_t;
@@ -882,10 +949,11 @@ begin
 end;
 end;
 
--- a PORT_CFG write that enables or disables the port, or changes the reversal of an active one
-ruleset p: port_t; enable: boolean do
+-- a PORT_CFG write that enables or disables the port, changes its width or changes its reversal, with the width
+-- of a disabled port left out
+ruleset p: port_t; enable: boolean; wide: boolean do
 rule "settings change"
-  true
+  enable | !wide
 ==>
 var
   input: input_t;
@@ -894,6 +962,7 @@ begin
   input.kind := SETTINGS_CHANGE;
   input.port := p;
   input.enable := enable;
+  input.wide := wide;
   cycle(input);
 end;
 end;
