@@ -170,14 +170,6 @@ SKPs nine blocks apart break its rule that runs of one marker type lie further a
 The fault is the stimulus's. Giving both lanes SKPs of 16 symbols made the section pass with seeds 1 to 10 and
 still fail with a timer that never expires, but that change is not yet in the bench.
 
-A PORT_CFG write that widens a port which stays active, landing while a slot of that port is at S1, can let the
-port lock on a stale marker. The slot took its events under the old width at S0 and clears the reported flags under
-the new width at S1, so an event left pending on an added lane since an earlier narrowing survives the settings slot
-and is reported in the port's next slot. A directed simulation of the engine alone locked an x4 port on pointers 52,
-52, 39 and 52, and the bytes that it delivers until the next check or the timer restarts it are misaligned with their
-enables high. No bench run covers it and the RTL is not mended. Disabling the port and enabling it at its new width
-in a second write avoids it.
-
 The section of ``test=idle`` that withholds one word in 16 on each lane independently fails with ``+seed=3`` and
 ``+seed=5``, because independent gaps let the lanes drift apart without bound. Sign-off runs the default seed 1,
 where it passes, so the result of that section depends on the seed. The gap test added for the mutant draw

@@ -86,7 +86,8 @@ training); the RTL at full size with the four mends; the testbench, whose 21 ben
 `signoff run --early`; the partition, signed off (SIGNOFF PASS, octet-12); `make top-views`, whose abstract, netlist
 and f32 SDC steps ran on top-T's grid database (its SPEF and Liberty steps need a routed database and have not run).
 The Murphi models of the engine protocol follow the current RTL, in which a framing error ends the lane's lock, and
-pass `make model` (5.3 and 1.1 million states in 72 s and 31 s). The project's own checks each fail on a bad
+pass `make model THREADS=2` (5.3 and 2.8 million states in 84 s and 186 s), the engine model with the settings
+change that drops a pass at S1. The project's own checks each fail on a bad
 input (`make own-checks-selftest`, doc/verification.rst).
 
 On top-S, the last top layout with a sign-off run (earlier RTL), 26 sign-off checks pass, among them routing, LVS,
@@ -100,10 +101,6 @@ Open (each top item in signoff/pending with its figure, for top-S):
 
 - The top on the current RTL: top-U has reached the repair sessions after its detailed route; the route after
   them, the final stage, the hand-off views and the sign-off run remain. The pending rows still describe top-S.
-- A PORT_CFG write that widens a port which stays active, landing while a slot of that port is at S1, can let the
-  port lock on a stale marker, with misaligned bytes delivered with their enables high until the next check. It was
-  found in a directed simulation of the engine alone, no bench run covers it, and the RTL is not mended
-  (doc/verification.rst).
 - Top timing (top-S): setup -174.1 ps in f32 SS on 285 endpoints (22.57 ns in all), the worst inside the engine
   from `u_engine_pipeline.write_stage_port[3]` to `u_engine_pipeline.read_pointer[29]`; hold passes in every mode
   and corner. Each round of repair reaches positive setup on its estimates (top-Q's sessions +20.4 ps, top-S's steps
