@@ -69,3 +69,7 @@ top-T,deskew_station,global route,f32,-0.017,-0.13,-0.015,0,,,,,before repair -0
 top-T,deskew_station,detailed route,,,,,,341,,,,stopped by hand in the fifth pass after 56 minutes; markers 39024 / 9235 / 7496 / 341,runs/deskew_station_top_t.rst
 top-U,deskew_station,global route,f32,0.001,0.00,-0.032,0,,,,,before repair -0.230 (TNS -23.29 ns); 0 overflow at 22.91% of 5.76 million tracks; top-T -0.017,runs/deskew_station_top_u.rst
 top-U,deskew_station,detailed route,,,,,,0,,,,4896 s at ten threads; 769553 um and 902674 vias; f32 SS session read -0.074 setup and -0.041 hold on the routed wires,runs/deskew_station_top_u.rst
+top-V,deskew_station,hold repair,f32,-0.012,-0.11,0.010,,,,,,after the clock tree and five hold sessions; 164 slew misses; top-U +0.003 at the same point,runs/deskew_station_top_v.rst
+top-V,deskew_station,global route,f32,-0.039,-1.32,-0.049,0,,,,,before repair -0.218 (TNS -35.97 ns); repair to +0.005 on its estimate; 0 overflow at 22.76% of 5.76 million tracks; top-U +0.001,runs/deskew_station_top_v.rst
+top-V,deskew_station,detailed route,,,,,,0,,,,4254 s at ten threads; 764304 um and 898159 vias; f32 SS session read -0.116 setup and -0.043 hold on the routed wires,runs/deskew_station_top_v.rst
+top-V,deskew_station,final,f32,-0.118,-33.08,-0.011,,0,70236,9776.9,,after seven repair sessions (1620 cells) and the kept-wire route; sign-off FAIL on slack clocks and electrical; ir open (tool),runs/deskew_station_top_v.rst

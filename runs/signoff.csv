@@ -6,19 +6,19 @@ deskew_station,bench_idle_end_ns,5992.5
 deskew_station,bench_idle_start_ns,4992.7
 deskew_station,bench_latency_cycles,14.87
 deskew_station,bench_throughput_pct,100.07
-deskew_station,cell_area_um2,9938.94
-deskew_station,core_area_um2,66177.3
-deskew_station,die_area_um2,67379.7
+deskew_station,cell_area_um2,9776.93
+deskew_station,core_area_um2,67303.6
+deskew_station,die_area_um2,68514.3
 deskew_station,excepted_endpoints,394
 deskew_station,exceptions,27
-deskew_station,hold_slack_ns,0.001151
+deskew_station,hold_slack_ns,-0.016965
 deskew_station,max_delays_ns,13
 deskew_station,period_ns,1
-deskew_station,power_mw,152.69
-deskew_station,setup_slack_ns,-0.174083
-deskew_station,synth_cells,59537
-deskew_station,timed_endpoints,73767
-deskew_station,wire_length_um,804874
+deskew_station,power_mw,152.623
+deskew_station,setup_slack_ns,-0.118065
+deskew_station,synth_cells,59811
+deskew_station,timed_endpoints,73773
+deskew_station,wire_length_um,798036
 lane_octet,bench_cycles,5993
 lane_octet,bench_full_load_end_ns,3362.5
 lane_octet,bench_full_load_start_ns,962.7
