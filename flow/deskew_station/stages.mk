@@ -106,10 +106,12 @@ TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # reads parasitics extracted from its input in a session apart, since extraction rewrites the wires that the
 # route keeps; then, if any session repaired, every net is routed again but the clock nets that no session touched
 # (eco_route.tcl, through route_retry.sh); an empty session list passes the routed database on as it is. With
-# TOP_ROUTE_KEEP=all in the environment the route keeps every untouched wire (three DRT-1231 stops on top-P,
+# TOP_ROUTE_KEEP=all, the default since top-U, the route keeps every untouched wire (three DRT-1231 stops on top-P,
 # runs/deskew_station_top_p.rst; a DRT-0206 stop on top-Q's second round, whose cause was pin swaps that the sessions
-# did not count as touched; finished on top-R in 54 minutes, runs/deskew_station_top_r.rst), and a change of that
-# variable alone reruns no stage; the fix stage below sets it with TOP_FIX_KEEP
+# did not count as touched; finished on top-R in 54 minutes and on top-V in 68, runs/deskew_station_top_v.rst);
+# TOP_ROUTE_KEEP=clock routes every signal net again. It reaches the route through the environment, so a change of
+# that variable alone reruns no stage; the fix stage below sets it with TOP_FIX_KEEP
+export TOP_ROUTE_KEEP ?= all
 TOP_ECO_SESSIONS ?= f32_TT f32_SS f16_SS scan_shift_SS f32_FF f16_FF scan_shift_FF
 top-eco: top-route
 	@input=$(TOP_BUILD)/5_2_route.odb; \
@@ -155,13 +157,12 @@ top-spot: top-eco
 # the steps f32 SS, f32 FF, f32 SS, split, holdpatch and f32 SS reached +21.8 ps of f32 SS setup, hold +8.5 ps at FF
 # and 12 slew misses on their estimates, and its kept-wire route read -174.1 ps and 33 slew misses in the stage report:
 # the nets that the steps had touched were routed at 1.9 times their pin spread on average, against the estimates'
-# Steiner trees (top-S, runs/deskew_station_top_s.rst). The defaults stay those of top-Q, the best sign-off record
-# without opens: f32 TT, f32 SS and f32 FF, and a route of every signal net; the split, the hold patch and the
-# kept-wire route are named on make's command line (for top-S's steps: TOP_FIX_SESSIONS="f32_SS f32_FF f32_SS split
-# holdpatch f32_SS" TOP_FIX_KEEP=all). f16 and scan_shift sessions are left out: their setup passed at sign-off on
-# top-O to top-S, and their worst hold misses at FF were the f32 ones. With TOP_FIX_SESSIONS empty the spot stage's
-# database passes on as it is.
-TOP_FIX_SESSIONS ?= f32_TT f32_SS f32_FF
+# Steiner trees (top-S, runs/deskew_station_top_s.rst). By default the session list is empty, as for top-U and
+# top-V, and the spot stage's database passes on as it is. Top-Q's round is TOP_FIX_SESSIONS="f32_TT f32_SS f32_FF",
+# and top-S's steps are TOP_FIX_SESSIONS="f32_SS f32_FF f32_SS split holdpatch f32_SS" TOP_FIX_KEEP=all, both named
+# on make's command line. f16 and scan_shift sessions are left out of both: their setup passed at sign-off on top-O
+# to top-S, and their worst hold misses at FF were the f32 ones.
+TOP_FIX_SESSIONS ?=
 # what the route after the fix steps keeps (eco_route.tcl's TOP_ROUTE_KEEP): clock, the untouched clock nets; all,
 # every untouched wire
 TOP_FIX_KEEP ?= clock
