@@ -820,6 +820,7 @@
     end
     check_port_lock(16'h0000);
     test_setting_changes();
+    test_widening();
   endtask
 
   // A write of PORT_CFG[p] that changes the port's width or reversal. From the write on, the port may still drain
@@ -891,6 +892,353 @@
     end
     step_note = "";
     check_marker_state(4, 2, ROUND_STREAM, errors, errors, "x8 port 4 after its setting changes");
+    go_idle();
+  endtask
+
+  // pclk falls of each octet, to time the words on the pins
+  realtime pclk_fall[4] = '{default: 0.0};
+
+  for (genvar k = 0; k < 4; k++) begin : g_pclk_fall
+    always @(negedge pclk[k])
+      pclk_fall[k] = $realtime;
+  end
+
+  // First bit of block index in a running lane's stream. Every block that the lane has still to queue ahead of it
+  // must be 130 bits long, as with 16-symbol SKPs.
+  function automatic longint block_first_bit(int lane, int index);
+    if (lanes[lane].block_start.exists(index))
+      return lanes[lane].block_start[index];
+    return lanes[lane].appended + 130 * longint'(index - lanes[lane].index);
+  endfunction
+
+  // when the word that holds the first bit of the block reaches the lane's pins
+  function automatic realtime block_arrival(int lane, int index);
+    longint word;
+    word = block_first_bit(lane, index) / 32;
+    return pclk_fall[lane / 8] + real'(word - lanes[lane].sent / 32 + 1) * 2.0 * pclk_half[lane / 8];
+  endfunction
+
+  function automatic int skp_after(LinkSchedule schedule, int index);
+    int next;
+    next = index + 1;
+    while (schedule.kind_at(next) != BLOCK_SKP)
+      next++;
+    return next;
+  endfunction
+
+  longint entry_base[32] = '{default: 0};
+
+  // The first SKP whose first word reaches the earliest lane of the link at least lead core cycles from now and no
+  // sooner than not_before. skp_cycle is the core clock rise that opens the cycle of that arrival, and lag gives
+  // each lane's arrival in core cycles after the earliest lane. A lane pairs its words into 64-bit FIFO entries, so
+  // its marker reaches the engine a cycle earlier or later against the pins depending on where in an entry the SKP
+  // starts. first_word is set when it starts within the first word of an entry at the earliest lane (bits 1 to 32,
+  // counting entries from the lane's first word after its octet's last reset, at entry_base).
+  task automatic next_skp(bit [31:0] link, LinkSchedule schedule, int lead, realtime not_before, output int index,
+                          output realtime skp_cycle, output int lag[32], output bit first_word);
+    realtime rise;
+    realtime earliest;
+    realtime arrival[32];
+    int first;
+    @(posedge core_pll_clk);
+    rise = $realtime;
+    #(0.05 * core_period);
+    index = skp_after(schedule, lowest_index(link) - 1);
+    forever begin
+      earliest = 0;
+      first = -1;
+      for (int lane = 0; lane < 32; lane++)
+        if (link[lane]) begin
+          arrival[lane] = block_arrival(lane, index);
+          if (earliest == 0 || arrival[lane] < earliest) begin
+            earliest = arrival[lane];
+            first = lane;
+          end
+        end
+      if (earliest >= rise + lead * core_period && earliest >= not_before)
+        break;
+      index = skp_after(schedule, index);
+    end
+    skp_cycle = rise + $floor((earliest - rise) / core_period) * core_period;
+    for (int lane = 0; lane < 32; lane++)
+      lag[lane] = link[lane] ? int'($floor((arrival[lane] - earliest) / core_period + 0.5)) : 0;
+    first_word = (block_first_bit(first, index) - entry_base[first] + 63) % 64 < 32;
+  endtask
+
+  // A PORT_CFG write whose setup edge is the apb_clk rise at setup_edge, 20 ns or more ahead. The apb_clk phase is
+  // moved to put a rise there.
+  task automatic change_setting_at(int p, bit [3:0] value, realtime setup_edge);
+    realtime ahead;
+    int periods;
+    @(posedge apb_clk);
+    ahead = setup_edge - $realtime;
+    periods = int'($floor(ahead / (2.0 * apb_half)));
+    if (periods < 1) begin
+      fail($sformatf("PORT_CFG[%0d] write placed %0.2f ns ahead, too close to move apb_clk", p, ahead));
+      return;
+    end
+    apb_shift = ahead - periods * 2.0 * apb_half;
+    #(setup_edge - 1.5 * apb_half - $realtime);
+    change_setting(p, value);
+  endtask
+
+  task automatic wait_new_setting(int p, int timeout_cycles, string what);
+    int waited;
+    waited = 0;
+    while (port_fresh[p]) begin
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: port %0d did not acquire within %0d cycles", what, p, timeout_cycles));
+        return;
+      end
+      core_cycles(4);
+      waited += 4;
+    end
+  endtask
+
+  // the port acquired at the SKP of block index or at the next SKP
+  function automatic void expect_skp_acquired(int p, LinkSchedule schedule, int epoch, int index, string what);
+    int later;
+    later = skp_after(schedule, index);
+    if (port_last_id[p] != marker_id(epoch, index + 1) && port_last_id[p] != marker_id(epoch, later + 1))
+      fail($sformatf("%s: port %0d acquired at marker %0h, expected the SKP of block %0d or %0d", what, p,
+                     port_last_id[p], index, later));
+  endfunction
+
+  // error count 0, with the port restarted so that its settings slot may run first
+  task automatic clear_errors(int p);
+    write_shadow(p, marker_word0(0, 0), marker_word1(0));
+    retrain(16'(1 << p));
+    core_cycles(20);
+    check_marker_state(p, 1, ROUND_NONE, 0, 0, $sformatf("port %0d retrained to an error count of 0", p));
+  endtask
+
+  // A write placed at a drawn core cycle from 60 before to 30 after the arrival of a SKP at the link's earliest lane.
+  // A port that is active afterwards acquires at that SKP or the next one.
+  task automatic placed_change(int p, bit [3:0] value, bit [31:0] link, LinkSchedule schedule, string what);
+    int offset;
+    int index;
+    realtime skp_cycle;
+    int lag[32];
+    bit first_word;
+    string text;
+    offset = int'(rng.below(91)) - 60;
+    next_skp(link, schedule, 25 - offset, 0, index, skp_cycle, lag, first_word);
+    text = $sformatf("%s, PORT_CFG[%0d] written %0h at %0d cycles from the SKP of block %0d", what, p, value, offset,
+                     index);
+    step_note = text;
+    change_setting_at(p, value, skp_cycle + (real'(offset) + 0.3) * core_period);
+    if (port_active[p]) begin
+      wait_new_setting(p, 800, text);
+      expect_skp_acquired(p, schedule, lanes[2 * p].epoch, index, text);
+    end
+    step_note = "";
+  endtask
+
+  // A write at first_at core cycles from the arrival of a SKP at the link's earliest lane, and one that widens port p
+  // from the first SKP at least 750 ns later, at second_at[0] cycles when that SKP starts in the first word of a FIFO
+  // entry and at second_at[1] otherwise. Port p acquires at the first or second SKP after the widening, stays locked
+  // and counts no further error.
+  task automatic placed_pair(int first_port, bit [3:0] first_value, int first_at, int p, bit [3:0] value,
+                             int second_at[2], bit [31:0] link, LinkSchedule schedule, string what);
+    int index;
+    int lag[32];
+    int errors;
+    int first_errors;
+    int count;
+    int acquisitions;
+    int offset;
+    bit first_word;
+    realtime skp_cycle;
+    realtime first_edge;
+
+    read_errors(first_port, first_errors);
+    read_errors(p, errors);
+    next_skp(link, schedule, 30, 0, index, skp_cycle, lag, first_word);
+    first_edge = skp_cycle + (real'(first_at) + 0.3) * core_period;
+    step_note = $sformatf("%s, PORT_CFG[%0d] written %0h at %0d cycles from the SKP of block %0d", what, first_port,
+                          first_value, first_at, index);
+    change_setting_at(first_port, first_value, first_edge);
+    read_errors(first_port, count);
+    if (count != first_errors)
+      fail($sformatf("%s: port %0d counted %0d errors", step_note, first_port, count - first_errors));
+    if (port_active[first_port]) begin
+      wait_new_setting(first_port, 800, step_note);
+      expect_skp_acquired(first_port, schedule, lanes[2 * first_port].epoch, index, step_note);
+    end
+
+    next_skp(link, schedule, 30, first_edge + 750.0, index, skp_cycle, lag, first_word);
+    offset = second_at[first_word ? 0 : 1];
+    step_note = $sformatf("%s, PORT_CFG[%0d] written %0h at %0d cycles from the SKP of block %0d", what, p, value,
+                          offset, index);
+    change_setting_at(p, value, skp_cycle + (real'(offset) + 0.3) * core_period);
+    wait_new_setting(p, 800, step_note);
+    expect_skp_acquired(p, schedule, lanes[2 * p].epoch, index, step_note);
+    acquisitions = port_acquisitions[p];
+    wait_more_rows(16'(1 << p), 300, 1000, step_note);
+    if (port_acquisitions[p] != acquisitions)
+      fail($sformatf("port %0d acquired %0d more times after the widening", p, port_acquisitions[p] - acquisitions));
+    check_marker_state(p, 2, ROUND_STREAM, errors, errors, step_note);
+    step_note = "";
+  endtask
+
+  // A clean link of 16-symbol SKPs 24 to 40 blocks apart, whose lanes 16 to 23 receive each SKP 6, 3, 1, 8, 0, 3, 5
+  // and 0 cycles after the earliest one
+  task automatic start_skewed_link(output LinkSchedule schedule);
+    int skew[32];
+    int lags[8] = '{6, 3, 1, 8, 0, 3, 5, 0};
+    int lag[32];
+    int index;
+    realtime skp_cycle;
+    string text;
+    bit wrong;
+    bit first_word;
+
+    // The octet is reset while it idles, so that every lane pairs its words from its first word of the link. The
+    // engine's slots then fall at the same cycles against the pins in every run.
+    core_cycles(20);
+    pipe_rst_n[2] = 0;
+    core_cycles(20);
+    pipe_rst_n[2] = 1;
+    core_cycles(20);
+    for (int lane = 16; lane < 24; lane++)
+      entry_base[lane] = lanes[lane].appended;
+
+    // a fixed salt puts the SKPs at the same blocks whatever ran before
+    schedule = new(0, 0);
+    schedule.salt = 64'h5DEE_CE66_D1CE_4E5B;
+    schedule.spread_skp(24, 40);
+    schedule.skp_fixed = 4;
+    schedule.training(3);
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = lane >= 16 && lane < 24 ? 32 * lags[lane - 16] : 0;
+    start_lanes(32'h00FF_0000, schedule, skew);
+    while (lowest_index(32'h00FF_0000) < EIEOS_BURST + 8)
+      core_cycles(16);
+
+    next_skp(32'h00FF_0000, schedule, 0, 0, index, skp_cycle, lag, first_word);
+    text = "";
+    wrong = 0;
+    for (int lane = 16; lane < 24; lane++) begin
+      text = {text, $sformatf(" %0d", lag[lane])};
+      wrong |= lag[lane] != lags[lane - 16];
+    end
+    if (wrong)
+      fail($sformatf("the SKP of block %0d reaches lanes 16 to 23 at%s cycles after the earliest", index, text));
+  endtask
+
+  localparam int WIDENING_PAIRS = 60;
+  localparam int WIDENING_ROUNDS = 20;
+
+  // A lane that a port no longer covers keeps its pending marker event and reported flag, and the port made active
+  // over it again must clear them before they count. On clean links, which keep every lane running, ports are
+  // narrowed and widened again, or widened over the lanes of a disabled port, and each must acquire in its new
+  // setting at the first or second SKP and count no error. Writes are placed in core cycles from the cycle in which
+  // a SKP's first word reaches the link's earliest lane at the pins. Narrowing port 8 at 1 leaves a SKP event
+  // pending on a lane that it gives up, and so does disabling port 10 at 1. A widening of port 8 then reaches the
+  // core while a slot that the port was granted under its old width is in its order stage when it is placed at -3
+  // (-2 after port 10) from a SKP that starts in the first word of a FIFO entry, and at -2 (-3 after port 10)
+  // otherwise. Each placed pair runs twice. The drawn pairs meet such a placement only rarely.
+  task automatic test_widening();
+    bit [3:0] cfg[16];
+    LinkSchedule schedule;
+    int skew[32];
+    int errors;
+    int baseline;
+
+    // x8 port 8 narrowed to x4 and widened
+    go_idle();
+    clear_cfg(cfg);
+    cfg[8] = 4'h5;
+    configure(cfg);
+    clear_errors(8);
+    reset_scoreboard();
+    start_skewed_link(schedule);
+    wait_rows(16'h0100, 20, 2000, "x8 port 8 before the narrowing");
+    // narrowed 4 cycles after a SKP and widened in the cycle of a later one, which misses the order stage
+    placed_pair(8, 4'h3, 4, 8, 4'h5, '{0, 0}, 32'h00FF_0000, schedule, "x8 port 8");
+    for (int attempt = 0; attempt < 2; attempt++)
+      placed_pair(8, 4'h3, 1, 8, 4'h5, '{-3, -2}, 32'h00FF_0000, schedule,
+                  $sformatf("x8 port 8 placed pair %0d", attempt));
+    check_port_lock(16'h0100);
+
+    read_errors(8, baseline);
+    for (int pair = 0; pair < WIDENING_PAIRS; pair++) begin
+      placed_change(8, 4'h3, 32'h00FF_0000, schedule, $sformatf("x8 port 8 pair %0d", pair));
+      placed_change(8, 4'h5, 32'h00FF_0000, schedule, $sformatf("x8 port 8 pair %0d", pair));
+      read_errors(8, errors);
+      if (errors != baseline) begin
+        fail($sformatf("x8 port 8 pair %0d: %0d errors counted on a clean link", pair, errors - baseline));
+        break;
+      end
+    end
+
+    // x4 port 8 widened over the lanes of the x4 port 10 once it is disabled, and narrowed again for port 10
+    go_idle();
+    cfg[8] = 4'h3;
+    cfg[10] = 4'h3;
+    configure(cfg);
+    clear_errors(8);
+    clear_errors(10);
+    reset_scoreboard();
+    start_skewed_link(schedule);
+    wait_rows(16'h0500, 20, 2000, "x4 ports 8 and 10 before port 10 is disabled");
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      string what;
+      what = $sformatf("port 10 disabled under port 8, placed pair %0d", attempt);
+      if (attempt > 0) begin
+        placed_change(8, 4'h3, 32'h00FF_0000, schedule, what);
+        placed_change(10, 4'h3, 32'h00FF_0000, schedule, what);
+      end
+      placed_pair(10, 4'h2, 1, 8, 4'h5, '{-2, -3}, 32'h00FF_0000, schedule, what);
+    end
+    check_port_lock(16'h0100);
+
+    read_errors(8, baseline);
+    for (int round = 0; round < WIDENING_ROUNDS; round++) begin
+      string what;
+      what = $sformatf("ports 8 and 10 round %0d", round);
+      placed_change(8, 4'h3, 32'h00FF_0000, schedule, what);
+      placed_change(10, 4'h3, 32'h00FF_0000, schedule, what);
+      placed_change(10, 4'h2, 32'h00FF_0000, schedule, what);
+      placed_change(8, 4'h5, 32'h00FF_0000, schedule, what);
+      read_errors(8, errors);
+      if (errors != baseline) begin
+        fail($sformatf("%s: port 8 counted %0d errors on a clean link", what, errors - baseline));
+        break;
+      end
+      read_errors(10, errors);
+      if (errors != 0) begin
+        fail($sformatf("%s: port 10 counted %0d errors on a clean link", what, errors));
+        break;
+      end
+    end
+
+    // x4 port 2 narrowed to x2 and widened
+    go_idle();
+    clear_cfg(cfg);
+    cfg[2] = 4'h3;
+    configure(cfg);
+    clear_errors(2);
+    reset_scoreboard();
+    schedule = new(0, 0);
+    schedule.spread_skp(24, 40);
+    schedule.skp_fixed = 4;
+    schedule.training(3);
+    for (int lane = 0; lane < 32; lane++)
+      skew[lane] = 32 * int'(rng.below(9));
+    start_lanes(32'h0000_00F0, schedule, skew);
+    wait_rows(16'h0004, 20, 2000, "x4 port 2 before the narrowing");
+
+    for (int pair = 0; pair < WIDENING_PAIRS; pair++) begin
+      placed_change(2, 4'h1, 32'h0000_00F0, schedule, $sformatf("x4 port 2 pair %0d", pair));
+      placed_change(2, 4'h3, 32'h0000_00F0, schedule, $sformatf("x4 port 2 pair %0d", pair));
+      read_errors(2, errors);
+      if (errors != 0) begin
+        fail($sformatf("x4 port 2 pair %0d: %0d errors counted on a clean link", pair, errors));
+        break;
+      end
+    end
+    check_port_lock(16'h0004);
     go_idle();
   endtask
 

@@ -107,10 +107,23 @@ package deskew_tb_pkg;
     bit skp_then_sds;
     longint unsigned salt;
 
+    // SKP spacing drawn per SKP from skp_low to skp_high blocks, in place of skp_interval when skp_high is set
+    int skp_low;
+    int skp_high;
+    int skp_last;
+    bit skp_drawn[int];
+
+    // SKP length in groups, the same on every lane; 0 lets the length vary by SKP and lane
+    int skp_fixed;
+
     function new(int skp_every, int eieos_every);
       skp_interval = skp_every;
       eieos_interval = eieos_every;
       skp_then_sds = 0;
+      skp_low = 0;
+      skp_high = 0;
+      skp_last = -1;
+      skp_fixed = 0;
       schedule_count++;
       salt = 64'(schedule_count) * 64'h9E37_79B9_7F4A_7C15;
     endfunction
@@ -126,7 +139,16 @@ package deskew_tb_pkg;
     endfunction
 
     function int skp_groups(int index);
+      if (skp_fixed > 0)
+        return skp_fixed;
       return 2 + int'(mix(index) % 5);
+    endfunction
+
+    function void spread_skp(int low, int high);
+      skp_low = low;
+      skp_high = high;
+      skp_last = -1;
+      skp_drawn.delete();
     endfunction
 
     function bit skp_control(int index);
@@ -156,6 +178,13 @@ package deskew_tb_pkg;
       j = index - prefix.size();
       if (eieos_interval > 0 && (j % eieos_interval) >= eieos_interval - EIEOS_BURST)
         return BLOCK_EIEOS;
+      if (skp_high > 0) begin
+        while (skp_last < j) begin
+          skp_last += skp_low + int'((mix(-2 - skp_last) >> 8) % longint'(skp_high - skp_low + 1));
+          skp_drawn[skp_last] = 1;
+        end
+        return skp_drawn.exists(j) ? BLOCK_SKP : BLOCK_DATA;
+      end
       if (skp_interval > 0 && (j % skp_interval) == skp_interval - 1)
         return BLOCK_SKP;
       if (skp_then_sds && skp_interval > 0 && j > 0 && ((j - 1) % skp_interval) == skp_interval - 1)
@@ -370,6 +399,8 @@ package deskew_tb_pkg;
 
           // the lane's own length stays within one group of the link's
           offset = int'(rng.below(3)) - 1;
+          if (schedule.skp_fixed > 0)
+            offset = 0;
           groups = schedule.skp_groups(index) + offset - skp_offset;
           if (groups < 2)
             groups = 2;
