@@ -72,6 +72,11 @@ Run             Stimulus                                                        
 ``registers``   x8 port 4 streaming; PORT_CFG[4] written 5h, Dh, 5h, 3h, 5h in   no row in a new setting before the
                 turn, 24 writes, with apb_clk moved 0.33 ns against core_pll     port acquires again under it
                 before each
+``registers``   x8 port 8 on a clean link with SKPs 24 to 40 blocks apart and    error count unchanged, the port
+                lags of 0 to 8 cycles: PORT_CFG[8] narrowed to x4 and widened    acquires at the first or second
+                to x8 again, the writes placed at chosen cycles against a SKP;   SKP after the write and stays
+                x4 port 10 disabled and port 8 widened over its lanes; 140       locked, no wrong byte with its
+                drawn pairs from 60 cycles before to 30 after a SKP              enable high
 ``ppm``         every pclk 300 ppm fast, x16 port 8: 40,000 cycles of data       every lane locked after the 11th
                 blocks, then 11 rounds of an EIEOS and 32 TS1 (TS2 in the        EIEOS and four SKPs later, one
                 last), SDS and data with a SKP every 100 blocks                  acquisition, no error counted
@@ -158,7 +163,12 @@ lock ends, so the place of a lane's enable-low bytes in its port is checked only
 arrive (22 to 31 of 32 lanes per configuration in ``test=bifurcation`` with seed 1). A lane that is sent a
 different block on purpose (the ``markers`` run's faults) is not checked for position. The overrun check depends
 on the clock phases, and seed 1 hits four stalls over the two sweeps. The PORT_CFG check covers one x8 port in the
-lower half, and it accepts rows of the old setting for 30 cycles after the write.
+lower half, and it accepts rows of the old setting for 30 cycles after the write. The widening runs fail before the
+mend of commit 0227dce only at the placed offsets (narrowing at +1, widening at -2 or -3 cycles from a SKP), which
+depend on the APB crossing's and the pipeline's delays. A change of those delays can leave the placed pairs passing
+on a faulty engine. The directed pair that narrows 4 cycles after a SKP and widens in the cycle of a SKP passes on
+the faulty engine too, since every event has been taken before the narrowing lands. The drawn pairs hit the fault
+once in eight seeds.
 
 The ``skew`` section of a late event behind a restart slot fails with ``+seed=2``, ``+seed=7`` and ``+seed=8`` (lag
 160, late 32): port 11 pairs lane 22's first SKP with lane 23's SKP nine blocks later and delivers two wrong rows
