@@ -83,9 +83,31 @@ The ``ir`` rows were tried again on top-V: a copy of the configuration with adde
 and -4.01 mW for each 32x46 RAM, which take the RAMs to the requirements' 3 and 1.5 mW, stopped after 332 s with
 "power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero", as before.
 
+Own checks
+----------
+
+The project's own checks ran on top-V's final database and sign-off run (``make`` with
+``TOP_SIGNOFF=build/signoff_topv OCTET_SIGNOFF=build/signoff_octet``):
+
+=================== ======== ==========================================================================
+Check               Result   Figure
+=================== ======== ==========================================================================
+slvt-share          pass     top 3.2% (2,252 of 70,236 cells), partition 7.5%
+scan-shift-sim      pass     164 chains, 0 mismatched bits
+clock-slew          n/a      no SDC sets a clock-path slew limit
+utilization         fail     top 24.3% at the floorplan against 52%, partition 57.9%
+ram-drop            fail     2.56% on VDD, 2.08% on VSS, the RAMs at 3 and 1.5 mW (limit 2.0%)
+clock-insertion     fail     core_clk 698.6 ps in f32 and 1,370.4 ps in f16, skew 172.4 and 178.1 ps;
+                             pclk 209.7 ps, skew 39.3 ps
+flat-timing         fail     setup -118.1 ps in f32 SS (TNS -33.07 ns); hold met in every mode at SS and
+                             FF, the least +0.5 ps in f32 SS
+=================== ======== ==========================================================================
+
+Flat timing meets hold where sign-off reads misses of up to 17.0 ps from ``scan_in[5]`` and ``scan_in[126]``. The
+two differ only on paths from scan input ports, and the cause of the difference was not traced.
+
 What was not run
 ----------------
 
-The fix stage's second round of repair on the routed top, and the project's own checks on top-V (flat timing, clock
-insertion, scan shift, SLVT share, idle power and ``ram-drop``). The slew misses at the clock root's gates were not
-traced to their driver.
+The fix stage's second round of repair on the routed top, and the own check of idle power on top-V. The slew misses
+at the clock root's gates were not traced to their driver.

@@ -72,17 +72,17 @@ The SRAMs have a typical-only timing view, so every timing figure that involves 
 | Top power | reported only | 152.6 mW at TT, the RAMs at their Liberty power | top-V sign-off run |
 | core_clk insertion inside the partition | 250 ps, 40 ps spread | 190.8 ps mean at the port registers at SS; the tree's late arrivals 213.0 to 227.0 ps at SS | partition sign-off run (octet-12, clocks), clock tree stage log (octet-12) |
 | pclk insertion and skew from the partition pin | 350 ps, 80 ps | 186.8 ps mean at the port registers at SS; the tree's late arrivals 204.1 to 216.6 ps at SS | partition sign-off run (octet-12, clocks), clock tree stage log (octet-12) |
-| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | not run on top-V. top-S: f32 718.8 ps, skew 183.8 ps; f16 1,350.6 ps, skew 189.3 ps; pclk 212.4 ps, skew 40.1 ps | `make clock-insertion` on top-S |
-| SLVT share | at most 25% | 7.3% partition; top 3.0% on top-S, not run on top-V | `make slvt-share` on octet-09 and top-S |
+| core_clk insertion and skew, flat | 600 / 715 ps, 100 ps | f32 698.6 ps, skew 172.4 ps; f16 1,370.4 ps, skew 178.1 ps, the latest sink in slice 8; pclk 209.7 ps, skew 39.3 ps (top-S: 718.8 and 1,350.6 ps, skew 183.8 and 189.3 ps) | `make clock-insertion` on top-V; on top-S |
+| SLVT share | at most 25% | 7.5% partition; top 3.2% (2,252 of 70,236 cells) | `make slvt-share` on octet-12 and top-V |
 | Idle power against full load | at most 15% | station 4.0% on top-N (5.73 mW against 144.8 mW), not run since | `make idle-power` on top-N and octet-09 (runs/make-signoff-clean.rst) |
-| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.12%; top-V 3.83% on VDD, 3.45% on VSS with the RAMs at their Liberty power, the nearest sign-off takes, worst at the context RAMs; `make ram-drop` (the RAMs at the requirements' 3 and 1.5 mW) not run on top-V, 2.08% / 2.19% on top-S | partition sign-off run (octet-12); top-V sign-off run; `make ram-drop` on top-S |
+| Static IR drop per rail | 2.5% (0.5% partition, 2.0% top) | partition 0.12%; top-V 3.83% on VDD, 3.45% on VSS with the RAMs at their Liberty power, the nearest sign-off takes, worst at the context RAMs; 2.56% / 2.08% with the RAMs at the requirements' 3 and 1.5 mW (`make ram-drop`, which stands in since sign-off cannot take them; top-S 2.08% / 2.19%) | partition sign-off run (octet-12); top-V sign-off run and `make ram-drop` on top-V |
 | Top global-route overflow | none | none (22.76% of 5.76 million tracks used) | top-V global route stage |
-| Utilization at the floorplan | 58% partition, 52% top | 58.0% partition; top 24.7% of its core, since the RAM row sets its height | `make utilization` |
+| Utilization at the floorplan | 58% partition, 52% top | 57.9% partition; top 24.3% of its core, since the RAM row sets its height | `make utilization` on octet-12 and top-V |
 | Partition cells | plan 27,000 | 35,153 synthesized, 38,666 placed | partition sign-off run and final database (octet-12) |
 | Top's own cells | plan 19,000 (limit 1.5 x 38,000) | 59,811 synthesized, 70,236 placed | top-V sign-off run |
 | RTL coverage | 90% lines and branches | partition 100% lines, 99.1% branches (223 of 223, 116 of 117); top 100% and 99.5% | sign-off coverage (octet-12 at b9b41f4; top-V at bd29690) |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30, 19 of 20; top 26 of 30, 17 of 20 | sign-off mutants (octet-12 at b9b41f4; top-V at bd29690); survivors in doc/verification.rst |
-| Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits on top-S, not run on top-V | `make scan-shift-sim` on top-S |
+| Scan shift through every chain | no mismatch | 164 chains, 0 mismatched bits | `make scan-shift-sim` on top-V |
 | Control outputs after reset, four-state | none unknown | 0 of 9,850 samples (4,882 in f32, 4,968 in f16) | `make reset-xcheck` on the RTL of commit 4d196cf |
 
 Closed: specification, interface and review table; the reference model and its vectors; the RTL at full size with
@@ -99,7 +99,9 @@ Open (each sign-off item in signoff/pending with its figure):
   estimates (the f32 SS session +20.3 ps) and the route after it loses that, since the kept wires leave the touched
   nets long detours. The fix stage's second round of repair was not run on top-V. Still to try: estimating touched
   nets for the detour that the route gives them, or freeing the kept wires beside them, judged at global route.
-- Top hold (top-V): two scan inputs miss by up to 17.0 ps after the kept-wire route.
+- Top hold (top-V): two scan inputs miss by up to 17.0 ps in sign-off's timing after the kept-wire route. The own
+  flat timing meets hold in every mode at SS and FF (+0.5 ps at the least); the cause of the difference on these
+  ports was not traced.
 - Top clocks (top-V): the `ll_phase` register's clock pin arrives 60.4 ps after the core_pll mean at SS and its
   slew is 64.5 ps at TT. top-S, with the port balance of commit 9a793a3, passed both.
 - Top electrical (top-V): 179 slew misses at SS, the worst 1.06 ns at the SE pins of the clock root's gates (not yet
@@ -107,11 +109,12 @@ Open (each sign-off item in signoff/pending with its figure):
 - Top IR drop, on `tool:` rows in signoff/pending: the requirements take each 64x64 RAM at 3 mW and each 32x46 RAM at
   1.5 mW, but `signoff` adds its `macro_mw` to a RAM's Liberty power (3.40 and 5.51 mW on the workload) and refuses
   an adder of zero or below (tried on top-N, top-O, top-R and again on top-V, where it stopped after 332 s), so its
-  drop check takes the RAMs above those figures. The own check `make ram-drop` stands in for that point and read
-  2.08% / 2.19% on top-S; it was not run on top-V. All still miss 2.0%.
-- The project's own checks (flat timing, clock insertion, scan shift, SLVT share, idle power, `ram-drop`) were not
-  run on top-V. Flat core_clk insertion and skew missed the plan's 600 ps and 100 ps on top-S; utilization misses at
-  the top (24.7% against 52%), set by the RAM row.
+  drop check takes the RAMs above those figures. The own check `make ram-drop` stands in for that point and reads
+  2.56% / 2.08% on top-V (top-S 2.08% / 2.19%). All still miss 2.0%.
+- On top-V the own checks SLVT share and scan shift pass, clock slew reports itself not applicable (no SDC sets a
+  clock-path slew limit), and flat timing (setup -118.1 ps), clock
+  insertion (698.6 ps and 1,370.4 ps, skew 172.4 ps, against 600, 715 and 100), utilization (24.3% against 52%, set
+  by the RAM row) and `ram-drop` fail. Idle power was not run on top-V.
 - The top's mutant draw catches 26 of 30, one above the bar, and one of its survivors (`port_lanes.sv:58`) is
   equivalent but proved so only in some runs, so the result sits at the bar (doc/verification.rst).
 - The bench's `skew` run fails with `+seed=2`, `+seed=7` and `+seed=8` in its late-event section (port 11 pairs SKPs
