@@ -86,7 +86,8 @@ Survivors
 ~~~~~~~~~
 
 The mutants below survived the draws of octet-12's sign-off run (partition, at commit 162fb41) and of the top's
-coverage and mutant run at commit 6532840. They are equivalent at the ports, or can be seen only through timing, power or chance.
+coverage and mutant run at commit 6532840. The top's draws of top-V's sign-off run (commit bd29690) and of the
+mutant check at commit d18ea35 left the same seven. They are equivalent at the ports, or can be seen only through timing, power or chance.
 
 ============== ========================== ====================================== =======================================
 Level          Place                      Change                                 Reason
