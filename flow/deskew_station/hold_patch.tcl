@@ -1,16 +1,21 @@
 source flow/common/kit.tcl
 source flow/common/timed_gates.tcl
 source flow/deskew_station/views.tcl
-# Hold patch at the fast corner in f32, after the repair sessions and the slew split: each endpoint still under
-# HOLD_TARGET ps gets a delay cell of its own beside its pin (insert_buffer -load_pins), as many as it needs.
+# Hold patch in one mode at one corner, after the repair sessions and the slew split: each endpoint still under
+# the target gets a delay cell of its own beside its pin (insert_buffer -load_pins), as many as it needs.
 #
 # The f32 FF session's repair_timing -hold left u_octet3/scan_in[6] at -10.4 ps on top-R (sign-off), through
-# scan_in[122], a delay cell and a buffer 95 um apart, and did not touch that path in top-S's second session.
+# scan_in[122], a delay cell and a buffer 95 um apart, and did not touch that path in top-S's second session. On
+# top-V sign-off read hold misses from scan inputs at the slow and typical corners too (scan_in[5] into the first
+# register of its chain, -17.0 ps in scan_shift SS), where the input delay's reference register is clocked 94 ps
+# earlier than the chain's first register; so the patch runs in each mode and corner that sign-off times.
+set mode $::env(TOP_MODE)
+set corner $::env(TOP_CORNER)
 read_db $::env(TOP_INPUT)
 set block [ord::get_db_block]
-read_top_views [list FF]
+read_top_views [list $corner]
 set ::clock_tree_built 1
-read_sdc constraints/deskew_station/f32.sdc
+read_sdc constraints/deskew_station/$mode.sdc
 set_propagated_clock [all_clocks]
 kit_parasitics
 kit_dont_use
@@ -71,6 +76,6 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts [format "hold patch: %d delay cells, hold %.1f ps and setup %.1f ps at FF on estimates, %d nets to route" \
-    $patched $hold $setup [dict size $touched]]
+puts [format "hold patch: %d delay cells, hold %.1f ps and setup %.1f ps in %s %s on estimates, %d nets to route" \
+    $patched $hold $setup $mode $corner [dict size $touched]]
 write_db $::env(TOP_OUTPUT)

@@ -7,9 +7,12 @@ source flow/deskew_station/views.tcl
 # is far more resistive than its Steiner tree is never repaired: on top-R the scan-enable net from wire17983 (a
 # BUFx16f) to three synchronizer flops 140 um away had 51 fF of wire and 0.76 ns of slew at sign-off against 0.32,
 # and three sessions in a row left it, with 63 slew misses in all on the extraction. This script reads the
-# extracted wires alone, finds every pin over the limit less a margin, and splits each such net whose driver lies
-# far from its loads with buffers evenly along the line from the driver to its loads' centre, one for each
-# SPLIT_STEP um; the route after it routes the split nets afresh.
+# extracted wires alone and finds every pin over the limit less a margin. The loads of each such net are grouped,
+# the farthest first, with every load within SPLIT_RADIUS um of it, and each group that lies far from the driver
+# gets a chain of buffers from the driver to its centre, one for each SPLIT_STEP um. A single chain to the centre of
+# all loads left nets whose loads lie far apart: top-V's scan_mode net reached the clock root's gates and two
+# partitions 150 um apart (1.06 ns), and the delay cells that the hold repair had put beside the partitions' pins
+# drove loads 40 um away over routes of up to 49 fF (limit 23 fF).
 read_db $::env(TOP_INPUT)
 set block [ord::get_db_block]
 read_top_views [list SS]
@@ -24,7 +27,8 @@ foreach port {scan_en scan_mode ctl_rate_f16} { unset_case_analysis [get_ports $
 
 set limit 320.0
 set target [expr {0.8 * $limit}]
-set step_um 50.0
+set step_um 40.0
+set radius_um 25.0
 set dbu [$block getDbUnitsPerMicron]
 
 # every pin over the target, by net (slew_max reads in the SDC's unit, ps)
@@ -63,40 +67,68 @@ dict for {name items} $over {
         continue
     }
     set driver [sta::sta_to_db_pin $driver]
-    set loads [lmap pin $load_pins { sta::sta_to_db_pin $pin }]
     lassign [pin_xy $driver $dbu] dx dy
-    set cx 0.0
-    set cy 0.0
-    foreach iterm $loads {
-        lassign [pin_xy $iterm $dbu] x y
-        set cx [expr {$cx + $x}]
-        set cy [expr {$cy + $y}]
+    set places [dict create]
+    foreach pin $load_pins { dict set places $pin [pin_xy [sta::sta_to_db_pin $pin] $dbu] }
+
+    # load groups, the farthest load from the driver first
+    set groups {}
+    set left [lsort -real -decreasing -index 1 [lmap pin $load_pins {
+        lassign [dict get $places $pin] x y
+        list $pin [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]]
+    while {[llength $left]} {
+        lassign [dict get $places [lindex $left 0 0]] fx fy
+        set group {}
+        set rest {}
+        foreach item $left {
+            lassign [dict get $places [lindex $item 0]] x y
+            if {abs($x - $fx) + abs($y - $fy) <= $radius_um} { lappend group [lindex $item 0] } else { lappend rest $item }
+        }
+        lappend groups $group
+        set left $rest
     }
-    set cx [expr {$cx / [llength $loads]}]
-    set cy [expr {$cy / [llength $loads]}]
-    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    set count [expr {int(round($distance / $step_um))}]
-    if {$count < 1} {
-        lappend skipped [format "%s (driver %.1f um from its loads)" $name $distance]
+
+    set chains 0
+    set buffers 0
+    set far 0.0
+    foreach group $groups {
+        set cx 0.0
+        set cy 0.0
+        foreach pin $group {
+            lassign [dict get $places $pin] x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set cx [expr {$cx / [llength $group]}]
+        set cy [expr {$cy / [llength $group]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        set far [expr {max($far, $distance)}]
+        set count [expr {int(round($distance / $step_um))}]
+        if {$count < 1} continue
+        # the buffer nearest the loads first, taking the group; each next one, nearer the driver, takes the previous
+        set next_loads $group
+        for {set k $count} {$k >= 1} {incr k -1} {
+            set f [expr {double($k) / ($count + 1)}]
+            set x [expr {$dx + $f * ($cx - $dx)}]
+            set y [expr {$dy + $f * ($cy - $dy)}]
+            set buffer "split_[incr added]"
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $next_loads \
+                -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+            # insert_buffer appends a number to the names: the new buffer is found through its load's net
+            set buffer_out [get_pins -of_objects [get_nets -of_objects [lindex $next_loads 0]] -filter "direction == output"]
+            set next_loads [get_pins -of_objects [get_cells -of_objects $buffer_out] -filter "direction == input"]
+            incr buffers
+        }
+        incr chains
+    }
+    if {$chains == 0} {
+        lappend skipped [format "%s (every load group within %.1f um of the driver)" $name $far]
         continue
     }
-    # the buffer nearest the loads first, taking every load; each next one, nearer the driver, takes the previous
-    set next_loads $load_pins
-    set current $name
-    for {set k $count} {$k >= 1} {incr k -1} {
-        set f [expr {double($k) / ($count + 1)}]
-        set x [expr {$dx + $f * ($cx - $dx)}]
-        set y [expr {$dy + $f * ($cy - $dy)}]
-        set buffer "split_[incr added]"
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $current -load_pins $next_loads \
-            -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
-        # insert_buffer appends a number to the names: the new buffer is found through its load's net
-        set buffer_out [get_pins -of_objects [get_nets -of_objects [lindex $next_loads 0]] -filter "direction == output"]
-        set next_loads [get_pins -of_objects [get_cells -of_objects $buffer_out] -filter "direction == input"]
-    }
     lappend split_nets $name
-    puts [format "split: %s, driver %.1f um from its loads, %d buffers, worst %.0f ps" $name $distance $count \
-        [tcl::mathfunc::max {*}[lmap item $items { lindex $item 1 }]]]
+    puts [format "split: %s, %d load groups, the farthest %.1f um from the driver, %d chains, %d buffers, worst %.0f ps" \
+        $name [llength $groups] $far $chains $buffers [tcl::mathfunc::max {*}[lmap item $items { lindex $item 1 }]]]
 }
 foreach item $skipped { puts "split: left $item" }
 

@@ -148,34 +148,34 @@ top-spot: top-eco
 	@grep '^spot' $(TOP_BUILD)/logs/5_spot.log
 
 # a second round of repair on the routed top (after the route and the spot stage), each step on an extraction of its
-# input: repair sessions named MODE_CORNER (eco.tcl), the slew split on the routed wires (split, split.tcl) and the
-# hold patch at FF (holdpatch, hold_patch.tcl); then, if any step changed the database, the route stage again, which
-# keeps every wire that no step touched (TOP_FIX_KEEP=all; with clock, every signal net is routed again). Run on top-O
-# as top-Q (f32 TT, f32 SS, f32 FF, every signal net routed again) the stage report at f32 SS read -100.4 ps and 96
-# slew misses (runs/deskew_station_top_q.rst); the kept-wire route on the same sessions (top-R) read -81.3 ps and 67,
-# with 20 opens from pin swaps that the sessions did not yet count as touched (runs/deskew_station_top_r.rst). On top-R
-# the steps f32 SS, f32 FF, f32 SS, split, holdpatch and f32 SS reached +21.8 ps of f32 SS setup, hold +8.5 ps at FF
-# and 12 slew misses on their estimates, and its kept-wire route read -174.1 ps and 33 slew misses in the stage report:
-# the nets that the steps had touched were routed at 1.9 times their pin spread on average, against the estimates'
-# Steiner trees (top-S, runs/deskew_station_top_s.rst). By default the session list is empty, as for top-U and
-# top-V, and the spot stage's database passes on as it is. Top-Q's round is TOP_FIX_SESSIONS="f32_TT f32_SS f32_FF",
-# and top-S's steps are TOP_FIX_SESSIONS="f32_SS f32_FF f32_SS split holdpatch f32_SS" TOP_FIX_KEEP=all, both named
-# on make's command line. f16 and scan_shift sessions are left out of both: their setup passed at sign-off on top-O
-# to top-S, and their worst hold misses at FF were the f32 ones.
-TOP_FIX_SESSIONS ?=
-# what the route after the fix steps keeps (eco_route.tcl's TOP_ROUTE_KEEP): clock, the untouched clock nets; all,
-# every untouched wire
-TOP_FIX_KEEP ?= clock
-top-fix: top-spot
+# input: repair sessions named MODE_CORNER (eco.tcl), the slew split on the routed wires (split, split.tcl), the
+# rebuild of ll_phase's clock branch (clockport, clock_port.tcl), the tie of the rails above the partitions to the
+# grid (railpatch, rail_patch.tcl) and hold patches named holdpatch_MODE_CORNER (hold_patch.tcl; holdpatch alone is
+# f32 FF); then, if any step changed the database, the route stage again. top-W is the default list below on
+# top-V's routed database (runs/deskew_station_top_w.rst). The route keeps every wire that no step touched
+# (TOP_FIX_KEEP=all; with clock, every signal net is routed again). Earlier rounds: top-Q's TOP_FIX_SESSIONS="f32_TT
+# f32_SS f32_FF" with TOP_FIX_KEEP=clock, top-S's "f32_SS f32_FF f32_SS split holdpatch f32_SS"; top-U and top-V ran
+# with an empty list.
+TOP_FIX_SESSIONS ?= f32_SS f32_FF split clockport railpatch holdpatch_f32_FF holdpatch_f16_FF holdpatch_scan_shift_FF \
+	holdpatch_f32_SS holdpatch_scan_shift_SS
+TOP_FIX_KEEP ?= all
+# the steps alone, without the route after them (top-fix-steps), so that a step can be judged on its estimates
+TOP_FIX_LAST = $(if $(strip $(TOP_FIX_SESSIONS)),$(TOP_BUILD)/5_fix_$(words $(TOP_FIX_SESSIONS))_$(lastword $(TOP_FIX_SESSIONS)).odb,$(TOP_BUILD)/5_spot.odb)
+.PHONY: top-fix-steps
+top-fix-steps: top-spot
 	@input=$(TOP_BUILD)/5_spot.odb; \
 	step=0; \
 	for session in $(TOP_FIX_SESSIONS); do \
 	  step=$$((step + 1)); \
 	  output=$(TOP_BUILD)/5_fix_$${step}_$$session.odb; \
 	  spef=$(TOP_BUILD)/reports/5_fix_$${step}_$${session}_before.spef; \
+	  target=$$session; \
 	  case $$session in \
 	    split) script=flow/deskew_station/split.tcl ;; \
-	    holdpatch) script=flow/deskew_station/hold_patch.tcl ;; \
+	    clockport) script=flow/deskew_station/clock_port.tcl; target=f32_TT ;; \
+	    railpatch) script=flow/deskew_station/rail_patch.tcl ;; \
+	    holdpatch) script=flow/deskew_station/hold_patch.tcl; target=f32_FF ;; \
+	    holdpatch_*) script=flow/deskew_station/hold_patch.tcl; target=$${session#holdpatch_} ;; \
 	    *) script=flow/deskew_station/eco.tcl ;; \
 	  esac; \
 	  $(TOP_STAGE) 5_fix_extract_$${step}_$$session $(TOP_BUILD)/logs/5_fix_extract_$${step}_$$session.log "$$spef" \
@@ -183,11 +183,14 @@ top-fix: top-spot
 	    env TOP_INPUT=$$input TOP_SPEF=$$spef $(TOP_OPENROAD) flow/deskew_station/extract.tcl || exit 1; \
 	  $(TOP_STAGE) 5_fix_$${step}_$$session $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log "$$output" \
 	    "$$input $$spef $$script flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
-	    env TOP_MODE=$${session%_*} TOP_CORNER=$${session##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
+	    env TOP_MODE=$${target%_*} TOP_CORNER=$${target##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
 	    $(TOP_OPENROAD) $$script || exit 1; \
-	  grep '^routed\|^eco\|^split\|^hold patch' $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log; \
+	  grep '^routed\|^eco\|^split\|^hold patch\|^clock port\|^rail patch' $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log; \
 	  input=$$output; \
-	done; \
+	done
+
+top-fix: top-fix-steps
+	@input=$(TOP_FIX_LAST); \
 	if cmp -s $$input $(TOP_BUILD)/5_spot.odb; then \
 	  cmp -s $$input $(TOP_BUILD)/5_fix.odb || cp $$input $(TOP_BUILD)/5_fix.odb; \
 	else \
