@@ -8,7 +8,7 @@ what it can rely on at the boundary.
 Placement and pins
 ------------------
 
-The station is a rectangle of 382.8 x 176.0 um (2.2:1) whose long south edge abuts the PHY. The PIPE pins of octet k
+The station is a rectangle of 384.5 x 178.2 um (2.2:1) whose long south edge abuts the PHY. The PIPE pins of octet k
 lie on the south edge in PHY lane order, octet 0 at the west. The ``ll_`` bus leaves on the north edge in bit order
 from west to east. APB, the core clock, the reset and rate inputs and the scan ports are on the west edge. Signals
 route on M1 to M7 inside the station, and M8 and M9 carry its power mesh, which the chip's bumps feed from above.

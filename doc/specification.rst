@@ -527,14 +527,14 @@ Top outline
 ~~~~~~~~~~~
 
 The top region is the taller of two heights: the top's cells at 52% plus its macros with their keep-outs, spread
-over the die's width (52.3 um), and the macro stack. The stack is the RAM row with its keep-outs and a band above it
+over the die's width (52.2 um), and the macro stack. The stack is the RAM row with its keep-outs and a band above it
 that holds the datapath between the RAMs and the ``ll_`` pins: the slices, the unstriping network, the engine and
-the read schedule with their fan-in (7,462 um2), less what the pair channels hold (3,664 um2), at 45% density over
-the row's 276.3 um, which gives a band of 46.8 um. The band also carries the lane words and the transpose across the
+the read schedule with their fan-in (7,501 um2), less what the pair channels hold (3,664 um2), at 45% density over
+the row's 276.3 um, which gives a band of 47.1 um. The band also carries the lane words and the transpose across the
 row on M2, M4 and M6. At the placement density of 62% global routing found it up to 220 tracks short over the RAM
 pairs, and at 50% still about 12 tracks short beside the centre gap, which is why it is sized at 45%. The stack
-(76.9 um) sets the height, so the top region is 77.2 um tall, its cells fill 31.4% of its rows rather than 52%, and
-the die is 382.8 x 176.0 um (2.2:1). The datapath figures include the framing-error flags that each lane half of a
+(77.2 um) sets the height. Rounded up to the core's 2.16 um grid, the top region is 78.6 um tall, its cells
+(7,582 um2) fill 30.9% of its rows rather than 52%, and the die is 384.5 x 178.2 um (2.2:1). The datapath figures include the framing-error flags that each lane half of a
 slice keeps, which raised the top's flops from 9,722 to 10,430 after the first synthesis.
 The 16 deskew RAMs stand in a row of 276.3 um, in face-to-face pairs (MY and R0) around 14 um pin channels,
 centred over octets 1 and 2. The pair channels hold the write stages, read registers and input hold cells. The row's

@@ -1,7 +1,7 @@
 """Print the [power] feed points of the top: points 4 um apart on each of a bump's rail straps under its pad."""
 
-die_width = 382.752
-die_height = 176.04
+die_width = 384.48
+die_height = 178.2
 bump_pitch = 50.0
 pad = 16.0
 point_pitch = 4.0
