@@ -534,8 +534,9 @@ the row's 276.3 um, which gives a band of 47.1 um. The band also carries the lan
 row on M2, M4 and M6. At the placement density of 62% global routing found it up to 220 tracks short over the RAM
 pairs, and at 50% still about 12 tracks short beside the centre gap, which is why it is sized at 45%. The stack
 (77.2 um) sets the height. Rounded up to the core's 2.16 um grid, the top region is 78.6 um tall, its cells
-(7,582 um2) fill 30.9% of its rows rather than 52%, and the die is 384.5 x 178.2 um (2.2:1). The datapath figures include the framing-error flags that each lane half of a
-slice keeps, which raised the top's flops from 9,722 to 10,430 after the first synthesis.
+(7,582 um2) fill 30.9% of its rows rather than 52%, and the die is 384.5 x 178.2 um (2.2:1). The datapath
+figures include the framing-error flags that each lane half of a slice keeps, which raised the top's flops from
+9,722 to 10,430 after the first synthesis.
 The 16 deskew RAMs stand in a row of 276.3 um, in face-to-face pairs (MY and R0) around 14 um pin channels,
 centred over octets 1 and 2. The pair channels hold the write stages, read registers and input hold cells. The row's
 centre gap between RAMs 7 and 8 holds the two context RAMs, level with the deskew RAMs and facing each other across
