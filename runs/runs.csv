@@ -73,3 +73,6 @@ top-V,deskew_station,hold repair,f32,-0.012,-0.11,0.010,,,,,,after the clock tre
 top-V,deskew_station,global route,f32,-0.039,-1.32,-0.049,0,,,,,before repair -0.218 (TNS -35.97 ns); repair to +0.005 on its estimate; 0 overflow at 22.76% of 5.76 million tracks; top-U +0.001,runs/deskew_station_top_v.rst
 top-V,deskew_station,detailed route,,,,,,0,,,,4254 s at ten threads; 764304 um and 898159 vias; f32 SS session read -0.116 setup and -0.043 hold on the routed wires,runs/deskew_station_top_v.rst
 top-V,deskew_station,final,f32,-0.118,-33.08,-0.011,,0,70236,9776.9,,after seven repair sessions (1620 cells) and the kept-wire route; sign-off FAIL on slack clocks and electrical; ir open (tool),runs/deskew_station_top_v.rst
+top-W,deskew_station,detailed route,,,,,,0,,,,route after the fix steps on top-V's spot database keeping every untouched wire: 3857 s; 0 markers after eight passes; 781719 um and 921810 vias; 322 kept nets changed,runs/deskew_station_top_w.rst
+top-W,deskew_station,final,f32,-0.221,-29.60,0.008,,0,,9836.7,,steps at +20.3 ps on the f32 SS session's estimates; 58 slew and 1 capacitance misses at SS; hold at FF +8.5 ps,runs/deskew_station_top_w.rst
+top-W,deskew_station,sign-off,all,-0.221,-29.35,0.008,,,,9836.7,,slack and electrical fail (setup -221.0 ps; output setup -77.3 ps; hold met; 58 slew and 1 capacitance misses); clocks ir drc routing and mutants not read; not handed over,runs/deskew_station_top_w.rst

@@ -151,13 +151,14 @@ top-spot: top-eco
 # input: repair sessions named MODE_CORNER (eco.tcl), the slew split on the routed wires (split, split.tcl), the
 # rebuild of ll_phase's clock branch (clockport, clock_port.tcl), the tie of the rails above the partitions to the
 # grid (railpatch, rail_patch.tcl) and hold patches named holdpatch_MODE_CORNER (hold_patch.tcl; holdpatch alone is
-# f32 FF); then, if any step changed the database, the route stage again. top-W is the default list below on
-# top-V's routed database (runs/deskew_station_top_w.rst). The route keeps every wire that no step touched
-# (TOP_FIX_KEEP=all; with clock, every signal net is routed again). Earlier rounds: top-Q's TOP_FIX_SESSIONS="f32_TT
-# f32_SS f32_FF" with TOP_FIX_KEEP=clock, top-S's "f32_SS f32_FF f32_SS split holdpatch f32_SS"; top-U and top-V ran
-# with an empty list.
-TOP_FIX_SESSIONS ?= f32_SS f32_FF split clockport railpatch holdpatch_f32_FF holdpatch_f16_FF holdpatch_scan_shift_FF \
-	holdpatch_f32_SS holdpatch_scan_shift_SS
+# f32 FF); then, if any step changed the database, the route stage again. The route keeps every wire that no step
+# touched (TOP_FIX_KEEP=all; with clock, every signal net is routed again). The list is empty by default, as top-U and
+# top-V, the handed-over layout, were built. Rounds named on make's command line: top-Q's TOP_FIX_SESSIONS="f32_TT
+# f32_SS f32_FF" with TOP_FIX_KEEP=clock, top-S's "f32_SS f32_FF f32_SS split holdpatch f32_SS", and top-W's "f32_SS
+# f32_FF split clockport railpatch holdpatch_f32_FF holdpatch_f16_FF holdpatch_scan_shift_FF holdpatch_f32_SS
+# holdpatch_scan_shift_SS" on top-V's routed database (runs/deskew_station_top_w.rst), the last two with
+# TOP_FIX_KEEP=all.
+TOP_FIX_SESSIONS ?=
 TOP_FIX_KEEP ?= all
 # the steps alone, without the route after them (top-fix-steps), so that a step can be judged on its estimates
 TOP_FIX_LAST = $(if $(strip $(TOP_FIX_SESSIONS)),$(TOP_BUILD)/5_fix_$(words $(TOP_FIX_SESSIONS))_$(lastword $(TOP_FIX_SESSIONS)).odb,$(TOP_BUILD)/5_spot.odb)
