@@ -76,3 +76,5 @@ top-V,deskew_station,final,f32,-0.118,-33.08,-0.011,,0,70236,9776.9,,after seven
 top-W,deskew_station,detailed route,,,,,,0,,,,route after the fix steps on top-V's spot database keeping every untouched wire: 3857 s; 0 markers after eight passes; 781719 um and 921810 vias; 322 kept nets changed,runs/deskew_station_top_w.rst
 top-W,deskew_station,final,f32,-0.221,-29.60,0.008,,0,,9836.7,,steps at +20.3 ps on the f32 SS session's estimates; 58 slew and 1 capacitance misses at SS; hold at FF +8.5 ps,runs/deskew_station_top_w.rst
 top-W,deskew_station,sign-off,all,-0.221,-29.35,0.008,,,,9836.7,,slack and electrical fail (setup -221.0 ps; output setup -77.3 ps; hold met; 58 slew and 1 capacitance misses); clocks ir drc routing and mutants not read; not handed over,runs/deskew_station_top_w.rst
+detour-1.31,deskew_station,repair session,f32,0.020,0.00,,,,,,,f32 SS session of top-V's first round again with estimated signal wires at 1.31 times their Steiner length: +20.2 ps on its estimates with 856 cells (646 at 1.0); no route followed,runs/deskew_station_detour_estimate.rst
+detour-1.9,deskew_station,repair session,f32,-0.313,-30.43,,,,,,,the same session at 1.9: repair stalled and ended at -313.2 ps on its estimates (842 endpoints) with 1465 cells; not usable,runs/deskew_station_detour_estimate.rst

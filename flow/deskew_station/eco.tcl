@@ -126,6 +126,18 @@ if {$clock_session} {
     # repeaters on wire-load models (EST-0027), and top-J's f32 SS session added 1,502 buffers that sign-off then read
     # with 942 slew misses. The estimate comes after the fillers' removal and the tie split, whose edits the
     # estimator would otherwise find pending (EST-0104).
+    # At SS the estimate can take the detour of the kept-wire route (TOP_DETOUR): on top-S the touched nets were
+    # routed at 1.9 times their pin spread, and on top-V and top-W the route lost the sessions' +20 ps. Per-micron
+    # R and C both scaled by the factor give the RC of a wire that much longer. FF sessions keep the plain estimate,
+    # which is the pessimistic one for hold.
+    set detour [expr {[info exists ::env(TOP_DETOUR)] ? $::env(TOP_DETOUR) : 1.0}]
+    if {$corner eq "SS" && $detour != 1.0} {
+        set platform_rc [exec grep {^set_wire_rc -signal} $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+        if {[llength $platform_rc] != 6} { error "eco: unexpected set_wire_rc line: $platform_rc" }
+        set_wire_rc -signal -resistance [expr {[lindex $platform_rc 3] * $detour}] \
+            -capacitance [expr {[lindex $platform_rc 5] * $detour}]
+        puts "eco: signal wires estimated at $detour times their Steiner length"
+    }
     estimate_parasitics -placement
     read_spef $::env(TOP_SPEF)
     # The held ports are constant in every mode, so repair_design would leave their loads on the port. They are

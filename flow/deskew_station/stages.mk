@@ -160,6 +160,8 @@ top-spot: top-eco
 # TOP_FIX_KEEP=all.
 TOP_FIX_SESSIONS ?=
 TOP_FIX_KEEP ?= all
+# the SS sessions' estimate of a touched net's wire, in times its Steiner length (eco.tcl)
+TOP_FIX_DETOUR ?= 1.0
 # the steps alone, without the route after them (top-fix-steps), so that a step can be judged on its estimates
 TOP_FIX_LAST = $(if $(strip $(TOP_FIX_SESSIONS)),$(TOP_BUILD)/5_fix_$(words $(TOP_FIX_SESSIONS))_$(lastword $(TOP_FIX_SESSIONS)).odb,$(TOP_BUILD)/5_spot.odb)
 .PHONY: top-fix-steps
@@ -185,7 +187,7 @@ top-fix-steps: top-spot
 	  $(TOP_STAGE) 5_fix_$${step}_$$session $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log "$$output" \
 	    "$$input $$spef $$script flow/deskew_station/ties.tcl flow/deskew_station/clock_eco.tcl flow/deskew_station/octet_edges.tcl flow/common/timed_gates.tcl $(TOP_VIEWS)" \
 	    env TOP_MODE=$${target%_*} TOP_CORNER=$${target##*_} TOP_INPUT=$$input TOP_OUTPUT=$$output TOP_SPEF=$$spef \
-	    $(TOP_OPENROAD) $$script || exit 1; \
+	    TOP_DETOUR=$(TOP_FIX_DETOUR) $(TOP_OPENROAD) $$script || exit 1; \
 	  grep '^routed\|^eco\|^split\|^hold patch\|^clock port\|^rail patch' $(TOP_BUILD)/logs/5_fix_$${step}_$$session.log; \
 	  input=$$output; \
 	done

@@ -17,7 +17,8 @@ its run record (runs/deskew_station_top_w.rst).
 
 The partition `lane_octet` is signed off: `signoff run signoff/lane_octet.toml --record` ends in SIGNOFF PASS on the
 octet-12 layout at commit 162fb41 (runs/octet-12-framing-and-search.rst), at fdffb1d on the same layout rebuilt
-from an empty build, and again at b9b41f4, each time with every figure equal (runs/deskew_station_top_v.rst).
+from an empty build, again at b9b41f4 (runs/deskew_station_top_v.rst), and at 517751e on another rebuild from an
+empty build, each time with every figure equal.
 
 The top `deskew_station` is not signed off. The handed-over layout is top-V (runs/deskew_station_top_v.rst), which
 `make top-views` builds at the head, as it did at commit 63dc289, from synthesis to the final database and the
@@ -113,8 +114,10 @@ Open (each sign-off item in signoff/pending with its figure):
   estimates (the f32 SS session +20.3 ps) and the route after it loses that, since the kept wires leave the touched
   nets long detours. The fix stage's second round (top-W) lost more, -221.0 ps, on a repeater of the f32 SS
   session's `repair_design` whose nine loads spread over 138 um. The split passes over that net, since its worst pin
-  slew is 105 ps. Still to try: a split by load spread as well as by slew, after the last repair session, and
-  estimating touched nets for the detour that the route gives them.
+  slew is 105 ps. The repair sessions can now estimate touched nets at SS with a detour factor
+  (`TOP_FIX_DETOUR`, 1.0 by default). On top-V's f32 SS session a factor of 1.31 still met its estimate (+20.2 ps,
+  856 cells against 646) and 1.9 did not (-313.2 ps); no route has yet tested either
+  (runs/deskew_station_detour_estimate.rst).
 - Top hold (top-V): two scan inputs miss by up to 17.0 ps in sign-off's timing after the kept-wire route. The own
   flat timing meets hold in every mode at SS and FF (+0.5 ps at the least); the cause of the difference on these
   ports was not traced. top-W met hold in sign-off, while its flat timing read -70.8 ps at FF in scan_shift from
