@@ -37,3 +37,26 @@ size is of no use. It likely charges long nets, whose detour is a smaller share 
 measured over top-S's touched nets, many of which were short split nets. At 1.31 the repair met its estimate with a
 third more repeaters. Whether that survives the kept-wire route was not tested: no route or sign-off followed this
 trial. The next fix round on top-V's spot database is to run with ``TOP_FIX_DETOUR=1.31``.
+
+The fix steps with the factor
+-----------------------------
+
+On the spot database of the same rebuild, which read top-V's -118.1 ps in f32 SS, ``make top-fix-steps
+TOP_FIX_DETOUR=1.31`` then ran top-W's steps with a second f32 SS session after the split, the clock branch and the
+rail tie (``TOP_FIX_SESSIONS="f32_SS f32_FF split clockport railpatch f32_SS holdpatch_f32_FF holdpatch_f16_FF
+holdpatch_scan_shift_FF holdpatch_f32_SS holdpatch_scan_shift_SS"``). The estimates below are not a test of the
+layout. The route after the steps, the final database and sign-off did not run in this session.
+
+.. code-block:: text
+
+    routed f32 SS: setup -118.1 ps, hold -5.1 ps, 193 slew or capacitance violations
+    eco: 98 cells added, 431 pins of unmoved cells on other nets, 384 nets to route
+    split: 96 nets split, 184 buffers added, 5 nets left, 280 nets to route
+    clock port: f32 -50.2 to 30.8 ps, f16 45.9 to -13.5 ps, ll_phase slew 46.6 to 11.5 ps, 3 to 2 delay stages
+    rail patch: 116 shapes added, 174 vias added, 122 nets to route (58 straps taken down)
+    routed f32 SS: setup 25.3 ps, hold -25.3 ps, 11 slew or capacitance violations
+    hold patch: 11 delay cells, hold 8.8 ps and setup 196.1 ps in f32 FF on estimates, 22 nets to route
+    hold patch: 0 delay cells, hold 8.8 ps and setup 360.8 ps in f16 FF on estimates, 0 nets to route
+
+The first f32 SS session ended at +20.3 ps on its estimates with 67 repair_design buffers (top-W's session, at 1.0,
+added 42 cells in all). The second one read +25.3 ps on the steps' output before it repaired anything.
